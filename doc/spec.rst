@@ -149,7 +149,7 @@ Each lane's CDF SRAM (256 words of 128 bits) holds the same table: 32 buckets by
    * - 31:16
      - freq, the frequency of this symbol, 1 to 65,535
 
-For each bucket, cdf + freq must not exceed 65,536 for any used symbol, and freq must not be zero. The block does not check the table. A table that breaks these rules gives a stream that cannot be decoded, but never stops the block.
+For each bucket, cdf + freq must not exceed 65,536 for any used symbol, freq must not be zero, and the intervals [cdf, cdf + freq) of the 31 used symbols must not overlap. Taking cdf as the sum of the frequencies of the lower indices meets all three. The block does not check the table. A table that breaks these rules gives a stream that cannot be decoded, but never stops the block.
 
 Bit cost
 ========
@@ -213,12 +213,12 @@ A released run of outstanding bytes goes to the packer one byte per cycle, and t
 Bypass bits
 -----------
 
-The bypass bits of an escape are coded right after its symbol, most significant first, in steps of up to eight bits. A step of c bits with value b does range = range >> c, low = low + b * range, then shifts out one byte if range < 2^24 (one is always enough, because range >> 8 is at least 2^16). A 15-bit escape takes one step of 8 bits and one of 7. Each step takes a coder cycle and stalls the lane.
+The bypass bits of an escape are coded right after its symbol, most significant first, in steps of up to eight bits. A step of c bits with value b does range = range >> c, low = low + b * range, and, if range < 2^24, does range = range << 8 and shifts out one byte (one is always enough, because range >> 8 is at least 2^16). An escape of L bits takes a step of min(L, 8) bits and then, if L is over 8, a step of L - 8 bits, so a 15-bit escape takes one step of 8 bits and one of 7. Each step takes a coder cycle and stalls the lane. The decoder learns L from the first step's value, because the codes of each length fill their own ordered part of the range.
 
 Flush
 -----
 
-After the group's last symbol, each coder shifts out five bytes as above. This writes the cache and the four bytes of low. A coder that received no symbols in the group (a one-beat group leaves every odd coder empty) still flushes, giving five zero bytes. The byte count of the group is the number of bytes released, up to about 500.
+After the group's last symbol, each coder shifts out five bytes as above. This writes the cache and the four bytes of low. A coder that received no symbols in the group (a one-beat group leaves every odd coder empty) still flushes, giving five zero bytes. The byte count of the group is the number of bytes released, at most 501 (128 symbols of 31 bits and the flush). Every substream starts with the initial cache byte, zero unless a carry reaches it, so the decoder reads five bytes to start. The outstanding-byte count can reach the byte count, so it has 9 bits or more.
 
 Bitstream
 =========
