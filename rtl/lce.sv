@@ -101,6 +101,7 @@ module lce #(
     .clk_core       (clk_core),
     .clk_cfg        (clk_cfg),
     .rst_cfg        (rst_cfg),
+    .rst_cfg_sync   (rst_cfg_sync),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),

@@ -9,6 +9,7 @@ module lce_cfg_regs (
   input  logic              clk_core,
   input  logic              clk_cfg,
   input  logic              rst_cfg,
+  input  logic              rst_cfg_sync,
 
   input  logic [11:0]       s_axil_awaddr,
   input  logic              s_axil_awvalid,
@@ -149,14 +150,31 @@ module lce_cfg_regs (
     endcase
   end
 
+  // Port gating
+  // clk_cfg stops while the configuration reset is held, so its flops keep their last values until the
+  // restarted clock resets them. The handshake outputs are therefore closed from the synchronized reset on.
+  logic port_closed;
+  logic awready_q;
+  logic wready_q;
+  logic arready_q;
+  logic bvalid_q;
+  logic rvalid_q;
+
+  assign port_closed    = rst_cfg_sync || rst_cfg;
+  assign s_axil_awready = awready_q && !port_closed;
+  assign s_axil_wready  = wready_q && !port_closed;
+  assign s_axil_arready = arready_q && !port_closed;
+  assign s_axil_bvalid  = bvalid_q && !port_closed;
+  assign s_axil_rvalid  = rvalid_q && !port_closed;
+
   // AXI4-Lite sequencing
   logic write_accept;
   logic read_accept;
   logic table_answer;
   logic register_write;
 
-  assign write_accept   = (bus_state_q == BUS_WRITE) && s_axil_awvalid && s_axil_wvalid;
-  assign read_accept    = (bus_state_q == BUS_READ) && s_axil_arvalid;
+  assign write_accept   = (bus_state_q == BUS_WRITE) && s_axil_awvalid && s_axil_wvalid && !port_closed;
+  assign read_accept    = (bus_state_q == BUS_READ) && s_axil_arvalid && !port_closed;
   assign table_answer   = (bus_state_q == BUS_TABLE) && table_done_q;
   assign register_write = write_accept && !is_table_q;
 
@@ -164,45 +182,45 @@ module lce_cfg_regs (
     if (rst_cfg) begin
       bus_state_q     <= BUS_IDLE;
       table_request_q <= 1'b0;
-      s_axil_awready  <= 1'b0;
-      s_axil_wready   <= 1'b0;
-      s_axil_arready  <= 1'b0;
-      s_axil_bvalid   <= 1'b0;
-      s_axil_rvalid   <= 1'b0;
+      awready_q  <= 1'b0;
+      wready_q   <= 1'b0;
+      arready_q  <= 1'b0;
+      bvalid_q   <= 1'b0;
+      rvalid_q   <= 1'b0;
     end else begin
       case (bus_state_q)
         BUS_IDLE: begin
           if (write_request) begin
             bus_state_q     <= BUS_WRITE;
-            s_axil_awready  <= 1'b1;
-            s_axil_wready   <= 1'b1;
+            awready_q  <= 1'b1;
+            wready_q   <= 1'b1;
             table_request_q <= request_table;
           end else if (read_request) begin
             bus_state_q     <= BUS_READ;
-            s_axil_arready  <= 1'b1;
+            arready_q  <= 1'b1;
             table_request_q <= request_table;
           end
         end
         BUS_WRITE: begin
           if (write_accept) begin
-            s_axil_awready <= 1'b0;
-            s_axil_wready  <= 1'b0;
+            awready_q <= 1'b0;
+            wready_q  <= 1'b0;
             if (is_table_q) begin
               bus_state_q <= BUS_TABLE;
             end else begin
               bus_state_q   <= BUS_RESPOND;
-              s_axil_bvalid <= 1'b1;
+              bvalid_q <= 1'b1;
             end
           end
         end
         BUS_READ: begin
           if (read_accept) begin
-            s_axil_arready <= 1'b0;
+            arready_q <= 1'b0;
             if (is_table_q) begin
               bus_state_q <= BUS_TABLE;
             end else begin
               bus_state_q   <= BUS_RESPOND;
-              s_axil_rvalid <= 1'b1;
+              rvalid_q <= 1'b1;
             end
           end
         end
@@ -210,15 +228,15 @@ module lce_cfg_regs (
           if (table_done_q) begin
             bus_state_q     <= BUS_RESPOND;
             table_request_q <= 1'b0;
-            s_axil_bvalid   <= is_write_q;
-            s_axil_rvalid   <= !is_write_q;
+            bvalid_q   <= is_write_q;
+            rvalid_q   <= !is_write_q;
           end
         end
         BUS_RESPOND: begin
           if ((s_axil_bvalid && s_axil_bready) || (s_axil_rvalid && s_axil_rready)) begin
             bus_state_q   <= BUS_IDLE;
-            s_axil_bvalid <= 1'b0;
-            s_axil_rvalid <= 1'b0;
+            bvalid_q <= 1'b0;
+            rvalid_q <= 1'b0;
           end
         end
         default: begin

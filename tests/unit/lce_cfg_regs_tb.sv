@@ -312,7 +312,7 @@ module lce_cfg_regs_tb;
   bit armed;
 
   always @(negedge clk_core) begin
-    if (armed && cfg_phase && !rst_cfg) begin
+    if (armed && cfg_phase && !rst_cfg && !rst_cfg_sync) begin
       if (s_axil_awready !== s_axil_wready) fail("AWREADY and WREADY differ");
       if (s_axil_awready && s_axil_arready) fail("write and read ready together");
       if (b_pending && !s_axil_bvalid) fail("BVALID dropped before BREADY");
