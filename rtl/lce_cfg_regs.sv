@@ -394,13 +394,21 @@ module lce_cfg_regs (
   end
 
   // Theta flops and read data
+  logic [31:0][31:0] theta_words;
+  logic              theta_write;
+
+  assign theta_write = (table_state_q == TABLE_ACCESS) && is_theta_q && is_write_q;
+
   always_ff @(posedge clk_core) begin
-    if ((table_state_q == TABLE_ACCESS) && is_theta_q && is_write_q) begin
-      theta_table[32 * address_q[4:0] +: 32] <= wdata_q;
+    for (int word = 0; word < 32; word++) begin
+      if (theta_write && (address_q[4:0] == 5'(word))) begin
+        theta_words[word] <= wdata_q;
+      end
     end
   end
 
-  assign table_rdata = is_theta_q ? theta_table[32 * address_q[4:0] +: 32] : tbl_rdata[cdf_read_lane_q];
+  assign theta_table = theta_words;
+  assign table_rdata = is_theta_q ? theta_words[address_q[4:0]] : tbl_rdata[cdf_read_lane_q];
 
   assign tbl_write = is_write_q;
   assign tbl_lanes = lanes_q;
