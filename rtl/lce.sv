@@ -51,6 +51,7 @@ module lce #(
   logic rst_cfg_sync;
   logic rst_cfg;
   logic rst_all;
+  logic cfg_closed;
 
   lce_reset_sync u_rst_core (
     .clk_core  (clk_core),
@@ -75,7 +76,8 @@ module lce #(
     .clk_cfg      (clk_cfg),
     .cfg_phase    (cfg_phase),
     .rst_cfg      (rst_cfg),
-    .rst_all      (rst_all)
+    .rst_all      (rst_all),
+    .cfg_closed   (cfg_closed)
   );
 
   // Configuration
@@ -101,7 +103,7 @@ module lce #(
     .clk_core       (clk_core),
     .clk_cfg        (clk_cfg),
     .rst_cfg        (rst_cfg),
-    .rst_cfg_sync   (rst_cfg_sync),
+    .cfg_closed     (cfg_closed),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),

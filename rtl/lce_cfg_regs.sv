@@ -9,7 +9,7 @@ module lce_cfg_regs (
   input  logic              clk_core,
   input  logic              clk_cfg,
   input  logic              rst_cfg,
-  input  logic              rst_cfg_sync,
+  input  logic              cfg_closed,
 
   input  logic [11:0]       s_axil_awaddr,
   input  logic              s_axil_awvalid,
@@ -152,7 +152,7 @@ module lce_cfg_regs (
 
   // Port gating
   // clk_cfg stops while the configuration reset is held, so its flops keep their last values until the
-  // restarted clock resets them. The handshake outputs are therefore closed from the synchronized reset on.
+  // restarted clock resets them. The handshake outputs are therefore closed by the divider's closure flop.
   logic port_closed;
   logic awready_q;
   logic wready_q;
@@ -160,7 +160,7 @@ module lce_cfg_regs (
   logic bvalid_q;
   logic rvalid_q;
 
-  assign port_closed    = rst_cfg_sync || rst_cfg;
+  assign port_closed    = cfg_closed;
   assign s_axil_awready = awready_q && !port_closed;
   assign s_axil_wready  = wready_q && !port_closed;
   assign s_axil_arready = arready_q && !port_closed;

@@ -13,12 +13,14 @@ module lce_clk_div (
   output logic clk_cfg,
   output logic cfg_phase,
   output logic rst_cfg,
-  output logic rst_all
+  output logic rst_all,
+  output logic cfg_closed
 );
 
   logic       phase_q;
   logic [1:0] restart_count_q;
   logic       rst_cfg_q;
+  logic       closed_q;
 
   // Divider and reset stretch
   always_ff @(posedge clk_core) begin
@@ -48,5 +50,17 @@ module lce_clk_div (
   assign rst_cfg = scan_mode ? rst_cfg_sync : rst_cfg_q;
 
   assign rst_all = rst_core && rst_cfg_sync;
+
+  // Port closure
+  // The AXI4-Lite outputs are gated by this clk_core flop while clk_cfg is stopped. It changes only on a clk_core
+  // edge that is also a clk_cfg edge, or while the divider is held, so the next clk_cfg edge is always two clk_core
+  // cycles after a change. The SDC gives its paths to clk_cfg a two-cycle setup on that ground.
+  always_ff @(posedge clk_core) begin
+    if (phase_q || rst_cfg_sync) begin
+      closed_q <= rst_cfg_sync || rst_cfg_q;
+    end
+  end
+
+  assign cfg_closed = closed_q;
 
 endmodule

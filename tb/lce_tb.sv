@@ -806,11 +806,12 @@ module lce_tb;
     logic [40:0] outs;
 
     // port state around the configuration reset
+    // the configuration logic samples its reset one cycle after the synchronizer output
     if (!rst_cfg_n) begin
-      if (ax_mode != AX_RESET) ax_mode = cfg_rst ? AX_RESET : AX_ENTRY;
+      if (ax_mode != AX_RESET) ax_mode = (cfg_rst && cfg_rst_prev) ? AX_RESET : AX_ENTRY;
       slv_out = 0;
     end
-    if (cfg_rst) ax_mode = AX_RESET;
+    if (cfg_rst && cfg_rst_prev) ax_mode = AX_RESET;
     else if (ax_mode == AX_RESET) begin
       ax_mode = AX_REOPEN;
       reopen_edges = 0;
@@ -1295,6 +1296,30 @@ module lce_tb;
       error($sformatf("s_axis took no beat within %0d cycles after rst_core_n rose", limit + 1));
   endtask
 
+  // s_axis pauses for the table access alone: one run of three or four cycles between request and response
+  task automatic expect_table_pause(bit write, logic [11:0] addr, logic [31:0] data, int expect_resp, string what);
+    int low;
+    int runs;
+    bit low_prev;
+    if (!drained() || en_state != EN_ON || !s_axis_tready) fatal("bench: table pause measured while not idle with ENABLE high");
+    low = 0;
+    runs = 0;
+    low_prev = 1'b0;
+    axil_post(write, !write, addr, data, addr);
+    while (!mr_done) begin
+      step();
+      if (!s_axis_tready) begin
+        low++;
+        if (!low_prev) runs++;
+      end
+      low_prev = !s_axis_tready;
+    end
+    if ((write ? mr_bresp : mr_rresp) != expect_resp)
+      error($sformatf("%s: answered %0d, expected %0d", what, write ? mr_bresp : mr_rresp, expect_resp));
+    if (runs != 1 || low < 3 || low > 4)
+      error($sformatf("%s: s_axis_tready low for %0d cycles in %0d runs around the access, expected one run of 3 to 4", what, low, runs));
+  endtask
+
   function automatic logic [31:0] status_word(bit busy, bit in_frame_flag, bit abort_flag, int lambda);
     return {25'h0, 3'(lambda), 1'b0, abort_flag, in_frame_flag, busy};
   endfunction
@@ -1554,6 +1579,27 @@ module lce_tb;
     expect_write(A_GROUP_BUDGET, case_budget, OKAY, "GROUP_BUDGET of the case");
     expect_write(A_DEAD_BAND, case_dead_band, OKAY, "DEAD_BAND of the case");
 
+    // idle with ENABLE high: every table access pauses s_axis, and a register access does not
+    if (case_ctrl[0] != 1'b1) fatal("bench: the random case does not set ENABLE");
+    step(20);
+    expect_table_pause(1'b1, A_THETA + 12'h010, theta_model[4], OKAY, "THETA write when idle");
+    expect_table_pause(1'b0, A_THETA + 12'h010, 32'h0, OKAY, "THETA read when idle");
+    expect_write(A_CDF_ADDR, 32'h000F0000 | entry, OKAY, "CDF_ADDR");
+    expect_table_pause(1'b1, A_CDF_DATA, cdf_model[0][entry], OKAY, "CDF_DATA write when idle");
+    expect_write(A_CDF_ADDR, 32'h000F0000 | entry, OKAY, "CDF_ADDR");
+    expect_table_pause(1'b0, A_CDF_DATA, 32'h0, OKAY, "CDF_DATA read when idle");
+    if (mr_rdata != cdf_model[0][entry]) error($sformatf("CDF_DATA read when idle gave %h, expected %h", mr_rdata, cdf_model[0][entry]));
+    begin
+      int low;
+      low = 0;
+      axil_post(1'b1, 1'b1, A_LAMBDA_INIT, case_lambda_init, A_GROUP_BUDGET);
+      while (!mr_done) begin
+        step();
+        if (!s_axis_tready) low++;
+      end
+      if (low != 0) error($sformatf("s_axis_tready low for %0d cycles around a register access", low));
+    end
+
     // traffic, with table accesses while a group is open
     src_gap_pct = 0;
     snk_ready_pct = 100;
@@ -1759,6 +1805,19 @@ module lce_tb;
     expect_read(A_GROUP_BUDGET, 32'h0123, 32'hFFFFFFFF, OKAY, "GROUP_BUDGET written first after the reset");
     expect_read(A_GROUP_SEQ, 32'd4, 32'hFFFFFFFF, OKAY, "GROUP_SEQ after the reset");
     expect_read(A_STATUS, 32'h0, 32'h7, OKAY, "STATUS when idle");
+
+    // the reset while an address is offered, before and around its handshake: the port stays closed
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int read = 0; read < 2; read++) begin
+        axil_post(read == 0, read == 1, A_LAMBDA_INIT, 32'h5, A_LAMBDA_INIT);
+        while (!(read == 1 ? s_axil_arvalid : s_axil_awvalid)) step();
+        step(offset);
+        pulse_reset(1'b0, 1'b1, 4);
+        axil_wait();
+        while (ax_mode != AX_NORMAL) step();
+      end
+      expect_read(A_LAMBDA_INIT, 32'h0, 32'hFFFFFFFF, OKAY, "LAMBDA_INIT after a write cut by the reset");
+    end
     reconfigure();
     feed(frame_first[1], frame_end[1]);
     wait_drained();

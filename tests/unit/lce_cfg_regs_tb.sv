@@ -61,6 +61,7 @@ module lce_cfg_regs_tb;
   logic [9:0]        tbl_index;
   logic [31:0]       tbl_wdata;
   logic [3:0][31:0]  tbl_rdata;
+  logic              cfg_closed;
 
   lce_reset_sync u_rst_cfg (
     .clk_core  (clk_core),
@@ -78,7 +79,8 @@ module lce_cfg_regs_tb;
     .clk_cfg      (clk_cfg),
     .cfg_phase    (cfg_phase),
     .rst_cfg      (rst_cfg),
-    .rst_all      (rst_all)
+    .rst_all      (rst_all),
+    .cfg_closed   (cfg_closed)
   );
 
   lce_cfg_regs dut (.*);
@@ -312,7 +314,7 @@ module lce_cfg_regs_tb;
   bit armed;
 
   always @(negedge clk_core) begin
-    if (armed && cfg_phase && !rst_cfg && !rst_cfg_sync) begin
+    if (armed && cfg_phase && !rst_cfg && !cfg_closed) begin
       if (s_axil_awready !== s_axil_wready) fail("AWREADY and WREADY differ");
       if (s_axil_awready && s_axil_arready) fail("write and read ready together");
       if (b_pending && !s_axil_bvalid) fail("BVALID dropped before BREADY");
