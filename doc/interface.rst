@@ -199,7 +199,7 @@ Handshakes
 - If a write and a read are both valid in the same cycle, the write is taken first and the read in a later cycle, so a read of the same address returns the new value.
 - A response takes at least one clk_cfg cycle. A CDF access takes up to four.
 
-Before the configuration reset ends (*Discovery-LCE specification*, Resets), AWREADY, WREADY and ARREADY are low and BVALID and RVALID are low. A response that was pending when rst_cfg_n was asserted is dropped.
+The configuration logic samples its reset from the third clk_core edge after rst_cfg_n falls (two synchronizer stages and one register). From the next clk_cfg edge until the configuration reset ends (*Discovery-LCE specification*, Resets), AWREADY, WREADY and ARREADY are low and BVALID and RVALID are low, so no transfer is taken at a clk_cfg edge from the fourth clk_core edge on. A response that was pending when rst_cfg_n was asserted is dropped. The port opens at most 10 clk_core cycles after rst_cfg_n rises.
 
 Registers
 ---------

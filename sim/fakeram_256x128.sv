@@ -10,7 +10,7 @@ module fakeram_256x128 (
 
   logic [127:0] mem [256];
 
-  // The read port is left undefined after a write, as the wrapper contract says.
+  // A write leaves the read data undefined, as in the SRAM.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin

@@ -1,8 +1,8 @@
 #!/bin/sh
-# Build the testbench with Verilator and run each of its runs; usage: tb/run.sh [plusargs entry ...]
+# Build the testbench with Verilator and run each of its runs; usage: [BENCH_OUT=build/DIR] tb/run.sh [plusargs entry ...]
 set -eu
 cd "$(dirname "$0")/.."
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 
 # file lists and runs from design.json, or the RTL folder while design.json is missing
