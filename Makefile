@@ -1,0 +1,48 @@
+# Discovery-LCE build
+
+THREADS ?= 4
+BUILD ?= build/lce
+PYTHON ?= python3
+export THREADS BUILD
+
+STAMP = $(PYTHON) flow/stamp.py
+RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SIM_MODELS = sim/fakeram_256x64.sv sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_L.sv
+
+.PHONY: synth lint vectors unit model-test formal bench function ci
+
+# Synthesis
+# ABC hangs on a long TMPDIR, so it gets /tmp.
+synth:
+	@mkdir -p $(BUILD)/logs
+	$(STAMP) $(BUILD)/1_synth.v $(BUILD)/1_synth.stat --inputs design.json flow/synth.tcl $(RTL) -- \
+	  env TMPDIR=/tmp yosys -q -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl
+
+# RTL lint
+lint:
+	verilator --lint-only -Wall -j $(THREADS) --top-module lce flow/lint.vlt $(RTL) $(SIM_MODELS)
+
+# Testbench cases from the reference model
+vectors:
+	$(PYTHON) model/gen_cases.py
+
+# Unit benches, the reference model's own tests and the formal proofs
+unit:
+	THREADS=$(THREADS) tests/unit/run.sh
+
+model-test:
+	$(PYTHON) -m unittest discover -s tests -p 'test_model.py'
+
+formal:
+	cd tests/formal && sby -f -d ../../build/formal/clk_div_closure clk_div_closure.sby
+
+# Top-level bench, coverage and mutants, as the signoff command judges them
+function:
+	signoff run signoff/lce.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+
+# Continuous integration: the function checks beside the flow through placement
+ci: lint unit model-test formal
+	$(MAKE) -j 2 function ci-flow
+
+include flow/pnr.mk
+include flow/checks.mk

@@ -1,0 +1,36 @@
+# Physical stages, included by the root Makefile
+
+# OpenROAD runs on six threads at most, whatever THREADS the rest of the build takes.
+PNR_THREADS := $(shell if [ $(THREADS) -gt 6 ]; then echo 6; else echo $(THREADS); fi)
+OPENROAD = openroad -threads $(PNR_THREADS) -no_init -no_splash -exit
+PYTHON_EXE ?= python3
+FUNC_SDC = flow/constraints/lce_func.sdc
+
+FLOORPLAN_SCRIPTS = flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+PLACE_SCRIPTS = flow/common.tcl flow/scan.tcl flow/place.tcl flow/place_reports.tcl
+
+.PHONY: floorplan place check-floorplan early ci-flow
+
+# Floorplan, macros, pins and power grid
+floorplan: synth
+	@mkdir -p $(BUILD)/logs
+	$(STAMP) $(BUILD)/2_floorplan.odb --inputs $(BUILD)/1_synth.v $(FLOORPLAN_SCRIPTS) --env FLOW_HOME -- \
+	  $(OPENROAD) -log $(BUILD)/logs/2_floorplan.log flow/floorplan.tcl
+
+# Scan, placement, repair and the placement reports
+place: floorplan
+	$(STAMP) $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/scan_chains.txt \
+	  --inputs $(BUILD)/2_floorplan.odb $(FUNC_SDC) $(PLACE_SCRIPTS) --env FLOW_HOME -- \
+	  env SDC=$(FUNC_SDC) $(OPENROAD) -log $(BUILD)/logs/3_place.log flow/place.tcl
+	$(STAMP) $(BUILD)/place.png --inputs $(BUILD)/3_place.def scripts/layout_picture.py -- \
+	  $(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/3_place.def $(BUILD)/place.png
+
+# Floorplan and scan targets held against the placed design
+check-floorplan: place
+	$(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# Constraints and taps in every mode, before routing
+early: place
+	signoff run signoff/lce.toml --early $(BUILD)/3_place.odb
+
+ci-flow: synth floorplan place check-floorplan early

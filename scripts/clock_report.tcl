@@ -1,0 +1,197 @@
+# Clock insertion delay and skew of clk_core and clk_cfg at one corner
+#
+# Run in openroad from the project's root, one session per corner: CORNER (ss, tt or ff), DB (default
+# build/lce/6_final.odb), SPEF (optional, {corner} and {CORNER} stand for the corner's name), SDC
+# (default the functional SDC) and REPORTS (default build/lce/reports).
+
+proc fail {message} {
+  puts "FAIL: $message"
+  exit 1
+}
+
+foreach name {CORNER} {
+  if {![info exists ::env($name)]} {
+    fail "$name is not set"
+  }
+}
+set corner $::env(CORNER)
+if {$corner ni {ss tt ff}} {
+  fail "unknown corner $corner"
+}
+set db_path [expr {[info exists ::env(DB)] ? $::env(DB) : "build/lce/6_final.odb"}]
+set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "build/lce/reports"}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "flow/constraints/lce_func.sdc"}]
+set spef ""
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  set spef [string map [list "{corner}" $corner "{CORNER}" [string toupper $corner]] $::env(SPEF)]
+  if {![file readable $spef]} {
+    fail "cannot read $spef"
+  }
+}
+foreach path [list $db_path $sdc] {
+  if {![file readable $path]} {
+    fail "cannot read $path"
+  }
+}
+
+# Limits in ps
+set limits {
+  clk_core {insertion 350 skew 80}
+  clk_cfg  {insertion 420 skew 80}
+}
+
+set corners [list $corner]
+source flow/common.tcl
+read_db $db_path
+set block [ord::get_db_block]
+
+# Built tree
+# Before clock tree synthesis the port drives the register clock pins itself, and any latency read
+# from that net would be meaningless.
+set port [$block findBTerm clk_core]
+if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+  fail "no clk_core port net in $db_path"
+}
+set direct 0
+foreach iterm [[$port getNet] getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+    incr direct
+  }
+}
+if {$direct > 0} {
+  fail "no clock tree in $db_path: the clk_core port drives $direct register, gate or SRAM clock pins directly (use 4_cts.odb or later)"
+}
+
+# Timing
+set_parasitics
+set ::clock_tree_built 1
+read_constraints $sdc
+if {$spef ne ""} {
+  read_spef $spef
+  set parasitics $spef
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+sta::find_timing_cmd 1
+
+# Latest arrival of the clock's rising edge at a pin, in ps
+# The arrivals at a pin are told apart only by their tag, a string such as
+# "20 ss ^max clk_core ^ (clock prop) clk_src clk_core crpr_pin null", so the tag is matched as text.
+proc pin_latency {pin clock} {
+  foreach vertex [sta::Pin_vertices $pin] {
+    if {$vertex eq "NULL"} {
+      continue
+    }
+    set paths [$vertex path_iterator rise max]
+    set latency ""
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ \\S+ \\^max $clock \\^ \\(clock prop\\)" [$path tag]]} {
+        set latency [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+    if {$latency ne ""} {
+      return $latency
+    }
+  }
+  return ""
+}
+
+# Registers by domain
+# clk_core reaches the registers behind the divider's gate too, so those count for clk_cfg alone.
+# SRAM clock pins are not registers of either domain here.
+proc domain_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+    set is_macro [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]
+    if {!$is_macro} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set cfg_pins [domain_pins clk_cfg]
+set cfg_names {}
+foreach pin $cfg_pins {
+  dict set cfg_names [get_full_name $pin] 1
+}
+set core_pins {}
+foreach pin [domain_pins clk_core] {
+  if {![dict exists $cfg_names [get_full_name $pin]]} {
+    lappend core_pins $pin
+  }
+}
+
+set misses {}
+set rows {}
+foreach clock {clk_core clk_cfg} pins [list $core_pins $cfg_pins] {
+  if {[llength $pins] == 0} {
+    fail "no registers found on $clock"
+  }
+  set values {}
+  set earliest ""
+  set latest ""
+  foreach pin $pins {
+    set latency [pin_latency $pin $clock]
+    if {$latency eq ""} {
+      fail "no propagated $clock arrival at [get_full_name $pin]"
+    }
+    lappend values $latency
+    if {$earliest eq "" || $latency < [lindex $earliest 0]} {
+      set earliest [list $latency [get_full_name $pin]]
+    }
+    if {$latest eq "" || $latency > [lindex $latest 0]} {
+      set latest [list $latency [get_full_name $pin]]
+    }
+  }
+  set maximum [lindex $latest 0]
+  set minimum [lindex $earliest 0]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set skew [expr {$maximum - $minimum}]
+  set insertion_limit [dict get $limits $clock insertion]
+  set skew_limit [dict get $limits $clock skew]
+  set verdict pass
+  if {$maximum > $insertion_limit} {
+    set verdict MISS
+    lappend misses [format "%s insertion %.1f ps over %d ps" $clock $maximum $insertion_limit]
+  }
+  if {$skew > $skew_limit} {
+    set verdict MISS
+    lappend misses [format "%s skew %.1f ps over %d ps" $clock $skew $skew_limit]
+  }
+  lappend rows [format "%-9s %9d %9.1f %9.1f %9.1f %9.1f %9s %6s" $clock [llength $values] $maximum $mean \
+    $minimum $skew "$insertion_limit/$skew_limit" $verdict]
+  lappend rows [format "          latest   %7.1f ps  %s" {*}$latest]
+  lappend rows [format "          earliest %7.1f ps  %s" {*}$earliest]
+}
+
+# Table
+set lines {}
+lappend lines "Clock insertion delay and skew, corner [string toupper $corner]"
+lappend lines "database: $db_path"
+lappend lines "constraints: $sdc"
+lappend lines "parasitics: $parasitics"
+lappend lines "latency: latest arrival of the rising edge from the clk_core port, with the SDC's derates"
+lappend lines ""
+lappend lines [format "%-9s %9s %9s %9s %9s %9s %9s %6s" clock registers max_ps mean_ps min_ps skew_ps limit_ps result]
+lappend lines {*}$rows
+lappend lines ""
+foreach miss $misses {
+  lappend lines "MISS: $miss"
+}
+if {[llength $misses] == 0} {
+  lappend lines "PASS: insertion and skew within limits at [string toupper $corner]"
+} else {
+  lappend lines "FAIL: [llength $misses] limits missed at [string toupper $corner]"
+}
+
+file mkdir $reports
+set channel [open $reports/clock_$corner.txt w]
+puts $channel [join $lines "\n"]
+close $channel
+puts [join $lines "\n"]
+exit [expr {[llength $misses] > 0}]

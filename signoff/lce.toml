@@ -1,0 +1,50 @@
+# Sign-off configuration of lce, following the implementation
+include = "signoff/lce.limits.toml"
+design = "design.json"
+
+# A flat block of about 50,000 cells with nine SRAMs: every tool gets three times its usual time.
+patience = 3
+
+[files]
+synth = "build/lce/1_synth.v"
+odb = "build/lce/6_final.odb"
+gds = "build/lce/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/lce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/lce_shift.sdc"]
+
+# SRAMs
+# The kit's model ORs a write into the old word, so simulation uses the project's own.
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, their enables and the 16 chains are added after placement; the RTL declares the scan ports and ties scan_out low"
+
+# Reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "reset pins, asynchronous to clk_core; each enters the first stage of its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "in test mode scan_mode bypasses the synchronizers and the tester drives the pins in step with clk_core"
