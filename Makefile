@@ -3,7 +3,9 @@
 THREADS ?= 4
 BUILD ?= build/lce
 PYTHON ?= python3
-export THREADS BUILD
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export THREADS BUILD FLOW_HOME PDK_ROOT
 
 STAMP = $(PYTHON) flow/stamp.py
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
