@@ -19,6 +19,23 @@ sdc = ["flow/constraints/lce_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/lce_shift.sdc"]
 
+# Scan data ports in functional mode
+# The specification gives them only a driver and a load. They carry nothing while scan_en is low, but the SDC gives
+# them half a clk_core period each way so that no scan path is left untimed; these entries state that budget.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 # SRAMs
 # The kit's model ORs a write into the old word, so simulation uses the project's own.
 [[macro]]
