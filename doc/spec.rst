@@ -357,7 +357,7 @@ There are 16 scan chains of similar length, scan_in[i] to scan_out[i], each with
 Floorplan and clocking
 ======================
 
-The die is a 2.5:1 rectangle, long side east to west, at 54% starting utilization (standard cells and macros over the core area). The core is sized from the synthesized cell area: with A_cells the cell area and 9,129 um2 of SRAM, the core area is (A_cells + 9,129) / 0.54. At 50,000 cells of about 0.12 um2 (6,000 um2) this gives about 28,000 um2, or 265 um by 106 um.
+The die is a 2.5:1 rectangle, long side east to west, at 54% starting utilization (standard cells and macros over the core area). The core is sized from the synthesized cell area: with A_cells the cell area and 9,129 um2 of SRAM, the core area is (A_cells + 9,129) / 0.54. The plan assumed 50,000 cells of about 0.12 um2 (6,000 um2), which would give about 28,000 um2. The first synthesis of the full RTL gave 83,119 cells and about 10,600 um2 of standard cells, so the planned size is corrected to that figure: the core is about 36,500 um2, 303.6 um by 121.5 um, and the lane columns are about 53 um wide. Most of the difference is in the eight range coders (about 4,200 cells each) and about 13,000 flip-flops.
 
 Data flows west to east. The input unit stands at the west edge, the four lanes follow as columns about 52 um wide with lane 0 westmost, and the packer with its FIFO takes the east end. In each lane the two SRAMs stand on the north edge in their upright orientation, flush with the core edge. The latent buffer is mirrored so its pins face east, and the CDF SRAM is not, so its pins face west, across one channel that holds the read-side registers. Coders and the estimator fill the rows below. The configuration unit sits in the south band by the AXI4-Lite pins, and the rate controller in the south band at the centre.
 
@@ -384,7 +384,7 @@ Data flows west to east. The input unit stands at the west edge, the four lanes 
      - south
      - east half
 
-The farthest register is about 370 um of wire from the clock pin. The clock is a designed trunk from the southwest corner on M6 and M7 with a wide rule and LVT buffers, running east along the south band with one branch up each lane channel, and a tree built below the branches. SRAM clock pins hang on the register tree at its early end. clk_cfg is balanced with clk_core.
+The farthest register is about 420 um of wire from the clock pin. The clock is a designed trunk from the southwest corner on M6 and M7 with a wide rule and LVT buffers, running east along the south band with one branch up each lane channel, and a tree built below the branches. SRAM clock pins hang on the register tree at its early end. clk_cfg is balanced with clk_core.
 
 The power grid has M1 and M2 rails, M5 and M6 straps with macro grids over the SRAMs' M4 pins, M7 straps, and M8 and M9 straps. The supply pins are on M9. Signals use M1 to M7.
 
@@ -410,7 +410,7 @@ Budgets
    * - Clock
      - Insertion at most 350 ps on clk_core and 420 ps on clk_cfg, skew at most 80 ps in each
    * - Area
-     - About 50,000 placed cells, SLVT at most 28% of cells, LVT as the base flavour
+     - About 85,000 placed cells (corrected from the planned 50,000 at the first synthesis), SLVT at most 28% of cells, LVT as the base flavour
    * - Power
      - 35 mW of SRAM (3 mW per 256x64, 5 mW per 256x128) and an estimated 25 to 40 mW of logic
    * - IR drop

@@ -1,0 +1,53 @@
+=================
+Discovery-LCE runs
+=================
+
+One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, the SDC's uncertainty,
+scan flops and clock gates in, ideal clocks and parasitics estimated from placement, unless the row says otherwise.
+WNS and TNS are of clk_core; clk_cfg is in the record. Area is standard-cell area after the stage. Figures that
+include SRAM timing rest on their typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 10 9 9 8 9 8 11 20
+
+   * - Run
+     - Stage reached
+     - Commit
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - trial-1
+     - placement
+     - 4800819
+     - -236.6
+     - -236.6
+     - not run
+     - not run
+     - not run
+     - 12,094
+     - trial_netlist.rst (first full netlist; reset-gated outputs missed)
+   * - trial-2
+     - placement
+     - 148ec7c
+     - -24.7
+     - -24.7
+     - not run
+     - not run
+     - not run
+     - 12,178
+     - trial_netlist.rst (closure flop exception lost at the scan swap)
+   * - trial-3
+     - placement
+     - ccbcf53
+     - +0.2
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 12,178
+     - trial_netlist.rst

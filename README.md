@@ -4,26 +4,29 @@ Discovery-LCE is the latent quantizer and range encoder of the camera SoC's lear
 
 ![Placed layout](runs/place.png)
 
-The picture is the placed design of the trial netlist (macros dark grey, standard cells coloured by unit, pins red); see runs/trial_netlist.rst.
+The picture is the placed design of run trial-3 (macros dark grey, standard cells coloured by unit, pins red); see runs/trial_netlist.rst.
 
 **Status: not signed off.** The design is placed but not yet routed. The RTL, testbench, constraints and the flow through placement are in place; clock tree, routing, GDS and the whole sign-off run are open.
 
 ## Targets and results
 
-Figures from runs/trial_netlist.rst unless named otherwise. Placement figures are at SS with ideal clocks, scan flops, clock gates, 5% OCV and the SDC's uncertainty, and with parasitics estimated from placement. Figures that include the SRAMs rest on their typical-only timing views and are estimates.
+Figures from runs/trial_netlist.rst and runs/runs.rst. Placement figures are at SS with ideal clocks, scan flops, clock gates, 5% OCV and the SDC's uncertainty, and with parasitics estimated from placement. Figures that include the SRAMs rest on their typical-only timing views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (bench workload) | at least 1,490 latents per 1,000 cycles | 1,809 | `signoff run --only bench`, test=workload |
-| clk_core setup, placed, SS | within 5% of the period (-50 ps) | see runs/runs.rst | trial place |
-| Quantizer loop slack, placed, SS | not negative | see runs/runs.rst | trial place |
-| Coder update slack, placed, SS | not negative | see runs/runs.rst | trial place |
-| Cells | about 50,000 planned | 83,119 synthesized, about 85,000 placed | trial synthesis and place |
-| Utilization at floorplan | 54% | 54% (see runs/runs.rst) | trial floorplan |
-| Outline | 2.5:1 | 2.5:1 | trial floorplan |
-| SLVT share | at most 28% of cells | about 0.2% placed | trial place |
+| Throughput (bench workload) | at least 1,490 latents per 1,000 cycles | 1,809 | `make function`, test=workload, commit ccbcf53 |
+| clk_core setup, placed, SS | no worse than -50 ps at the trial netlist | +0.2 ps (TNS 0) | trial-3, commit ccbcf53 |
+| clk_cfg setup, placed, SS | not negative | +362.3 ps | trial-3 |
+| Quantizer loop, placed, SS / hold FF | not negative | +106.3 / +43.3 ps | trial-3, runs/trial_loop_slack.txt |
+| Coder update, placed, SS / hold FF | not negative | +0.2 / +28.6 ps | trial-3, runs/trial_loop_slack.txt |
+| Cells | about 50,000 planned, 100,000 ceiling | 83,119 synthesized, 85,015 placed | trial-3 |
+| Utilization at floorplan | 54% | 54.4% (58.2% after placement repair) | trial-3, scripts/check_floorplan.tcl |
+| Outline | 2.5:1 | 2.499:1, core 303.6 x 121.5 um | trial-3 |
+| SLVT share | at most 28% of cells | 0.2% | trial-3 |
+| Scan | 16 chains, each within one clock | 16 chains (1 on clk_cfg, 15 on clk_core), 12,938 scan flops | trial-3 |
 | Bench, coverage, mutants | pass | pass | `make function` |
-| Insertion delay, skew, hold, routing, DRC, LVS, IR drop, power | as the specification gives | not run yet | |
+| Early sign-off on the placed database | pass | SIGNOFF PARTIAL, nothing failed | trial-3 |
+| Insertion delay, skew, hold, routing, DRC, LVS, power, IR drop | as the specification gives | not run yet | |
 
 The cell count is about 1.7 times the planned 50,000. The range coders (about 4,200 cells each, two hand-written 16x16 Booth multipliers in carry-save form and Kogge-Stone adders) and about 13,000 flip-flops make up most of it. The planned size is corrected to the synthesized figure, the floorplan is sized from the synthesized area, and the locked ceiling of 100,000 cells holds.
 
