@@ -359,8 +359,12 @@ module lce_byte_packer (
     end
   end
 
+  // TDEST and TLAST are reset so that they are never unknown, even with m_axis_tvalid low
   always_ff @(posedge clk_core) begin
-    if (abort_load) begin
+    if (rst_core) begin
+      m_axis_tdest <= 4'd0;
+      m_axis_tlast <= 1'b0;
+    end else if (abort_load) begin
       m_axis_tdata <= abort_word;
       m_axis_tdest <= TRAILER_DEST;
       m_axis_tlast <= abort_loaded_q[0];

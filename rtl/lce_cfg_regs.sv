@@ -84,6 +84,7 @@ module lce_cfg_regs (
   logic [9:0]  address_q;
   logic [31:0] wdata_q;
   logic        is_write_q;
+  logic        enable_q;
   logic        is_theta_q;
   logic        is_table_q;
   logic        table_request_q;
@@ -119,7 +120,7 @@ module lce_cfg_regs (
     register_rdata = 32'd0;
     case (address_q)
       ADDR_CTRL: begin
-        register_rdata[0] = enable;
+        register_rdata[0] = enable_q;
       end
       ADDR_STATUS: begin
         register_rdata[0]   = busy;
@@ -290,9 +291,13 @@ module lce_cfg_regs (
   end
 
   // Control registers
+  // ENABLE reaches the input unit as low while the configuration reset is held, because the clk_cfg flop
+  // itself is reset only once the divider has restarted.
+  assign enable = enable_q && !rst_cfg;
+
   always_ff @(posedge clk_cfg) begin
     if (rst_cfg) begin
-      enable          <= 1'b0;
+      enable_q        <= 1'b0;
       lambda_init     <= 3'd0;
       group_budget    <= 16'h0100;
       dead_band       <= 16'h0040;
@@ -303,7 +308,7 @@ module lce_cfg_regs (
       if (register_write) begin
         case (address_q)
           ADDR_CTRL: begin
-            enable <= wdata_q[0];
+            enable_q <= wdata_q[0];
           end
           ADDR_LAMBDA_INIT: begin
             lambda_init <= wdata_q[2:0];

@@ -942,8 +942,8 @@ module lce_tb;
     cfg_hist = {cfg_hist[6:0], rst_cfg_n};
     core_rst_prev = core_rst;
     cfg_rst_prev = cfg_rst;
-    core_rst = !core_hist[2];
-    cfg_rst = !cfg_hist[2];
+    core_rst = scan_mode ? !rst_core_n : !core_hist[2];
+    cfg_rst = scan_mode ? !rst_cfg_n : !cfg_hist[2];
     if (rst_core_n && !core_hist[1]) core_release_cycle = int'(cycle);
     if (!rst_core_n && core_hist[1]) core_fall_cycle = int'(cycle);
     if (rst_cfg_n && !cfg_hist[1]) cfg_release_cycle = int'(cycle);
@@ -1362,6 +1362,7 @@ module lce_tb;
     int stall_at;
     int words_before;
     int stall_cycles;
+    int stall_mid;
     bit stalled;
     int passes;
     load_case("random");
@@ -1379,6 +1380,11 @@ module lce_tb;
     stall_cycles = 4000;
     $display("long stall after %0d words, inside case group %0d of %0d words", stall_at, target_group, cg_total_words[target_group]);
 
+    // the second time through, the stall comes early in the same group, so that every word assembler fills
+    // and waits behind the full FIFO in the middle of its substream
+    stall_mid = 16 + words_before;
+    for (int g = 0; g < group_count; g++) stall_mid += cg_total_words[g] + 2;
+
     for (passes = 0; passes < 2; passes++) begin
       stalled = 1'b0;
       feed(0, in_count);
@@ -1387,7 +1393,7 @@ module lce_tb;
           src_gap_pct = rand_range(0, 70);
           snk_ready_pct = rand_range(20, 100);
         end
-        if (passes == 0 && !stalled && words_taken >= stall_at) begin
+        if (!stalled && words_taken >= (passes == 0 ? stall_at : stall_mid)) begin
           stalled = 1'b1;
           snk_stall = 1'b1;
           step(stall_cycles);
@@ -1822,6 +1828,31 @@ module lce_tb;
     feed(frame_first[1], frame_end[1]);
     wait_drained();
     if (exact_done != 6) error($sformatf("%0d of 6 groups checked", exact_done));
+
+    // Scan mode bypasses the reset synchronizers, so clk_cfg stops from the cycle after rst_cfg_n falls and
+    // s_axis closes in the cycle rst_core_n falls. The port is idle here, because in scan mode the clk_cfg
+    // flops see the reset only when it meets a clk_cfg edge, and the registers are written again afterwards.
+    scan_mode = 1'b1;
+    step(4);
+    for (int offset = 0; offset < 2; offset++) begin
+      step(offset);
+      pulse_reset(1'b0, 1'b1, 4);
+      while (ax_mode != AX_NORMAL) step();
+      step(4);
+    end
+    expect_write(A_CDF_ADDR, 32'h000F0000, OKAY, "CDF_ADDR after the resets in scan mode");
+    reconfigure();
+    step(20);
+    if (!s_axis_tready) error("s_axis_tready low when idle with ENABLE high");
+    want_core_n = 1'b0;
+    step();
+    if (s_axis_tready) error("s_axis_tready high in the cycle rst_core_n fell in scan mode");
+    step(3);
+    want_core_n = 1'b1;
+    step(8);
+    scan_mode = 1'b0;
+    step(4);
+    expect_registers("after the resets in scan mode");
   endtask
 
   // resets at their minimum length, from random traffic, against an access crossing into clk_core
