@@ -169,7 +169,8 @@ s_axis_tready is low:
 - while the synchronized rst_core_n is asserted, and for up to 4 cycles after rst_core_n rises,
 - while ENABLE is low and no group is open,
 - while the latent buffers have no room (both group slots in use),
-- for four cycles around each table access (the access cycle and the three before it).
+- for three cycles around each table access (the access cycle and the two before it),
+- for a cycle now and then inside a group, while a lane's write queue has no room (about one cycle in six at full rate).
 
 After a core reset that cut a frame, s_axis_tready is high while the input unit discards beats up to and including the next s_axis_tlast. Those beats are taken and dropped.
 
@@ -275,7 +276,7 @@ Where requests meet
    * - A THETA or CDF_DATA access while BUSY is high
      - Answers SLVERR. Nothing changes, the entry index does not advance, and a read returns zero.
    * - A table access and a beat in the same clk_core cycle
-     - The access is checked against BUSY in the cycle it is performed, and s_axis_tready is low in that cycle and the three before it. If the beat came earlier, BUSY is high and the access answers SLVERR. Otherwise the access completes first.
+     - The access is checked against BUSY in the cycle it is performed, and s_axis_tready is low in that cycle and the two before it. If the beat came earlier, BUSY is high and the access answers SLVERR. Otherwise the access completes first.
    * - A write and a read valid together
      - The write is taken first. The read of the same address returns the new value.
    * - A CDF_DATA read of a table being written

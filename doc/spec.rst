@@ -297,7 +297,7 @@ The AXI4-Lite slave and every control register are on clk_cfg. The register map,
 - LAMBDA_INIT, GROUP_BUDGET and DEAD_BAND, read as `Rate control`_ says.
 - The theta table, 1,024 bits of flops. Entry (lambda, bucket) is at bits ``4*(32*lambda + bucket) +: 4``.
 
-BUSY is high from the cycle after the first beat of a group is accepted until that group's second pass has ended in all four lanes, and while any later group waits. Tables are read only while BUSY is high. A table access (a theta read or write, or a CDF read or write) is performed in one clk_core cycle and checks BUSY in that cycle. s_axis_tready is low in that cycle and the three before it, so a beat taken before the access has always raised BUSY by then. When BUSY is low it is carried out and answers OKAY, and it takes effect before any beat accepted in that cycle or later is coded. When BUSY is high it changes nothing and answers SLVERR.
+BUSY is high from the cycle after the first beat of a group is accepted until that group's second pass has ended in all four lanes, and while any later group waits. Tables are read only while BUSY is high. A table access (a theta read or write, or a CDF read or write) is performed in one clk_core cycle and checks BUSY in that cycle. s_axis_tready is low in that cycle and the two before it, so a beat taken before the access has always raised BUSY by then. When BUSY is low it is carried out and answers OKAY, and it takes effect before any beat accepted in that cycle or later is coded. When BUSY is high it changes nothing and answers SLVERR.
 
 Clocks
 ======
@@ -519,7 +519,7 @@ Each coder gives ``byte_valid``, ``byte_data`` (8) and takes ``byte_ready``, one
 Configuration unit and tables
 -----------------------------
 
-A table access leaves the configuration unit as a one-cycle clk_core strobe ``tbl_valid`` with ``tbl_write``, ``tbl_lanes`` (4), ``tbl_index`` (10) and ``tbl_wdata`` (32). It is issued only when ``busy`` is low in that cycle. Lane k answers a read with ``tbl_rdata[k]`` (32), valid from the third cycle after the strobe. The unit raises ``tbl_hold`` for the three cycles before the access, which holds s_axis_tready low so that every beat taken earlier has reached BUSY when it is checked. The CDF SRAM has no write mask, so a CDF write is a read of the word followed by a write, and the lane's access sequence is cleared only by ``rst_all``, never halfway. The theta table goes to the rate controller as ``theta_table`` (1,024 bits), and ENABLE, LAMBDA_INIT, GROUP_BUDGET and DEAD_BAND go to the units that read them.
+A table access leaves the configuration unit as a one-cycle clk_core strobe ``tbl_valid`` with ``tbl_write``, ``tbl_lanes`` (4), ``tbl_index`` (10) and ``tbl_wdata`` (32). It is issued only when ``busy`` is low in that cycle. Lane k answers a read with ``tbl_rdata[k]`` (32), valid from the third cycle after the strobe. The unit raises ``tbl_hold`` ahead of the access, which holds s_axis_tready low so that every beat taken earlier has reached BUSY when it is checked. The CDF SRAM has no write mask, so a CDF write is a read of the word followed by a write, and the lane's access sequence is cleared only by ``rst_all``, never halfway. The theta table goes to the rate controller as ``theta_table`` (1,024 bits), and ENABLE, LAMBDA_INIT, GROUP_BUDGET and DEAD_BAND go to the units that read them.
 
 Resets inside
 -------------
