@@ -51,3 +51,13 @@ include SRAM timing rest on their typical-only views and are estimates.
      - not run
      - 12,178
      - trial_netlist.rst
+   * - trial-4
+     - placement
+     - 616f361
+     - -124.8
+     - -351.0
+     - not run
+     - not run
+     - not run
+     - 12,499
+     - trial_netlist.rst (clean-checkout CI run; the core reset's one-cycle spread misses)

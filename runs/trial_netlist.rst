@@ -27,6 +27,9 @@ trial-2 (commit 148ec7c)
 trial-3 (commit ccbcf53)
    clk_core WNS +0.2 ps and TNS 0, clk_cfg WNS +362.3 ps. 85,015 placed cells, 12,178 um2, 58.2% utilization after repair, 0.2% SLVT, no macro keep-out violated, 16 chains (one of 144 registers on clk_cfg, fifteen of 852 or 853 on clk_core). The placer's last routing overflow estimate was 8.5 on 133 tiles (0.11%). The worst endpoint was ``m_axis_tvalid`` before repair (-418 ps after global placement), which repair buffered to within the period.
 
+trial-4 (commit 616f361, the CI run on a clean checkout)
+   clk_core WNS -124.8 ps, TNS -351.0 ps, clk_cfg +344.4 ps, 87,622 placed cells. The RTL differed from trial-3 only by the reset of m_axis_tdest and m_axis_tlast and the gating of ENABLE by the configuration reset. Every failing endpoint starts at ``u_rst_core.u_sync.stage2_q_reg``: m_axis_tvalid on the east edge (-124.8 ps), then about 80 flops in the lanes (-20 to -26 ps). The synchronized core reset reaches about 13,000 flops and both stream ports in one cycle from the southwest corner, and trial-3 met it only by a few picoseconds. The fix is structural: register the reset once more in each unit, at equal depth, and let the port gating use the local copies, with the specification's reset timing restated by one cycle.
+
 Loop paths of trial-3, by the project's loop-slack script, at SS, TT and FF with ideal clocks (runs/trial_loop_slack.txt):
 
 .. list-table::
@@ -45,7 +48,7 @@ Loop paths of trial-3, by the project's loop-slack script, at SS, TT and FF with
      - +7.8 (lane 2, coder 0)
      - +33.5 (lane 0, coder 0)
 
-The placed design meets the trial bar (worst clk_core setup no worse than -50 ps). The early sign-off run on the placed database (``signoff run --early``) passes lock, placement (taps), exceptions, constrained and sdc in both modes.
+Trial-3 meets the trial bar (worst clk_core setup no worse than -50 ps); trial-4, at the later commit, misses it on the reset distribution. The early sign-off run on the placed database (``signoff run --early``) passes lock, placement (taps), exceptions, constrained and sdc in both modes.
 
 What was not checked
 ====================

@@ -6,7 +6,7 @@ Discovery-LCE is the latent quantizer and range encoder of the camera SoC's lear
 
 The picture is the placed design of run trial-3 (macros dark grey, standard cells coloured by unit, pins red); see runs/trial_netlist.rst.
 
-**Status: not signed off.** The design is placed but not yet routed. The RTL, testbench, constraints and the flow through placement are in place; clock tree, routing, GDS and the whole sign-off run are open.
+**Status: not signed off.** The design is placed but not yet routed, and at the latest commit the core reset's one-cycle spread from its synchronizer misses placed setup by 125 ps (runs/trial_netlist.rst). The RTL, testbench, constraints and the flow through placement are in place; clock tree, routing, GDS and the whole sign-off run are open.
 
 ## Targets and results
 
@@ -15,7 +15,7 @@ Figures from runs/trial_netlist.rst and runs/runs.rst. Placement figures are at 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput (bench workload) | at least 1,490 latents per 1,000 cycles | 1,809 | `make function`, test=workload, commit ccbcf53 |
-| clk_core setup, placed, SS | no worse than -50 ps at the trial netlist | +0.2 ps (TNS 0) | trial-3, commit ccbcf53 |
+| clk_core setup, placed, SS | no worse than -50 ps at the trial netlist | +0.2 ps (TNS 0) at ccbcf53; -124.8 ps (TNS -351) at 616f361, on the core reset's spread | trial-3, trial-4 |
 | clk_cfg setup, placed, SS | not negative | +362.3 ps | trial-3 |
 | Quantizer loop, placed, SS / hold FF | not negative | +106.3 / +43.3 ps | trial-3, runs/trial_loop_slack.txt |
 | Coder update, placed, SS / hold FF | not negative | +0.2 / +28.6 ps | trial-3, runs/trial_loop_slack.txt |
@@ -51,7 +51,7 @@ The cell count is about 1.7 times the planned 50,000. The range coders (about 4,
 make ci
 ```
 
-This runs Verilator lint, the unit benches, the reference model's tests, the formal proof, and then side by side the function checks of the sign-off command (`signoff run signoff/lce.toml --only lock,design,bench,coverage,mutants`) and the flow through placement (synthesis, floorplan, scan, placement, `scripts/check_floorplan.tcl`, and `signoff run signoff/lce.toml --early` on the placed database). `.ci/run` calls it on a clean checkout. It takes about 30 minutes on 8 threads.
+This runs Verilator lint, the unit benches, the reference model's tests, the formal proof, and then side by side the function checks of the sign-off command (`signoff run signoff/lce.toml --only lock,design,bench,coverage,mutants`) and the flow through placement (synthesis, floorplan, scan, placement, `scripts/check_floorplan.tcl`, and `signoff run signoff/lce.toml --early` on the placed database). `.ci/run` calls it on a clean checkout. It took 21 minutes on a clean checkout (run trial-4).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make function`, `make vectors` (regenerates tests/cases from the model), `make own-checks` (the project's own sign-off scripts, once a final database exists). A stage reruns when the content of its inputs changes (flow/stamp.py keeps a hash beside each output), so `build/` can be kept between runs.
 
@@ -61,6 +61,7 @@ The build needs, on the PATH: the `signoff` command (the project's sign-off), Yo
 
 ## Open items
 
+- The core reset's distribution: register it once more in each unit so no path crosses the die from the synchronizer.
 - Clock tree, routing, GDS and the whole sign-off run in both modes.
 - Hold repair and the SRAM input hold at every corner.
 - The insertion delay, skew and loop-slack scripts run only on a database with a clock tree.
