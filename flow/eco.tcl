@@ -1,21 +1,26 @@
 # ECO stage: the last setup, hold and slew misses, mended on the routed design by threshold swaps alone
 #
 # The routed database is extracted with the kit's rules, which gave the same slack as sign-off in
-# the first full pass, and read for SS and FF. Cells of the data path are then swapped from LVT to
+# the first full pass, and read for SS and FF. Extraction drops the router's patches, so this
+# session writes no database: it lists its swaps in reports/eco_swaps.txt, and flow/eco_apply.tcl
+# applies them to the routed database in a session of its own. Cells of the data path are then swapped from LVT to
 # their SLVT twins. The kit's LVT and SLVT cells have the same size and the same pin shapes (only the
 # threshold layer in the cell differs), so the wiring stays as it is and no net is routed again.
 # The swaps cover:
 #   - every cell on each functional path whose setup slack at SS is under the margin, round after
 #     round until no such path is left or no swap is possible;
 #   - the driver of every pin over its slew limit at SS.
-# Registers and clock gates keep their cells, and a data-path swap that leaves a functional hold path
-# negative at SS or FF is taken back. Hold misses are mended first, by clocking the launching register
-# later: its SLVT leaf buffer, then the branch above it, goes to LVT (below). Misses that need a new
+# Clock gates keep their cells, and a data-path swap that leaves a functional hold path negative at SS
+# or FF is taken back. Hold misses are mended first, by clocking the launching register later: its
+# SLVT leaf buffer, then the branch above it, goes to LVT (below); a miss still left then moves the
+# launching register itself to its RVT twin, whose views flow/rvt.tcl adds. Misses that need a new
 # cell (hold buffers, larger drivers) are reported and left to sign-off.
 
 set corners {ss ff}
 source flow/common.tcl
+source flow/rvt.tcl
 source flow/route_reports.tcl
+read_rvt_libraries
 
 set build $::env(BUILD)
 set reports $build/reports
@@ -23,6 +28,7 @@ file mkdir $reports
 open_summary $reports/eco_summary.txt
 
 read_db $build/5_route.odb
+read_rvt_views
 
 # Net names
 # The clock tree gives each of its buffers and that buffer's output net the same name. Read back
@@ -208,6 +214,61 @@ for {set round 0} {$round < $hold_rounds && [llength $misses] > 0} {incr round} 
 }
 figure eco_clock_swaps [dict size $clock_swaps]
 
+# Hold, by the launching register
+# A miss that the clock swaps leave is mended by moving its launching register to its RVT twin,
+# which has the same size and pin shapes and a clock-to-output some 10 ps longer at FF. A scan input
+# wired straight from the register before it in the chain has no cell of its own on the path, so
+# this is the only swap that reaches it. The swap stands only where the worst hold slack does not
+# fall and every setup path from or to the register keeps the margin at SS.
+proc register_setup {name} {
+  set worst 1e9
+  set pins 0
+  foreach pin [get_pins [escaped $name]/*] {
+    if {[string match */CLK [get_full_name $pin]]} {
+      continue
+    }
+    incr pins
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  if {$pins == 0} {
+    die_with "no data pins found on $name"
+  }
+  return $worst
+}
+set register_swaps {}
+foreach miss [hold_misses] {
+  set name [lindex $miss 0]
+  if {[dict exists $register_swaps $name]} {
+    continue
+  }
+  set inst [cell_of $name]
+  set cell [get_property $inst ref_name]
+  if {![regexp {^(SDFH|DFFH)\S*_ASAP7_75t_L$} $cell]} {
+    continue
+  }
+  set twin [string range $cell 0 end-1]R
+  if {[llength [get_lib_cells -quiet */$twin]] == 0} {
+    die_with "no RVT twin $twin of the launching register $name"
+  }
+  set before [worst_hold]
+  replace_cell $inst $twin
+  set after [worst_hold]
+  set setup [register_setup $name]
+  if {$after < $before || $setup < $setup_margin} {
+    replace_cell [cell_of $name] $cell
+    puts [format "eco hold: %s to RVT taken back (worst hold %.1f -> %.1f ps, setup %.1f ps)" \
+      $name $before $after $setup]
+    continue
+  }
+  dict set register_swaps $name $cell
+  puts [format "eco hold: %s to RVT, worst hold %.1f -> %.1f ps, its worst setup %.1f ps" \
+    $name $before $after $setup]
+}
+figure eco_register_swaps [dict size $register_swaps]
+
 # Setup
 for {set round 0} {$round < $rounds} {incr round} {
   set ends [find_timing_paths -path_delay max -corner ss -group_path_count 10000 -endpoint_path_count 1 \
@@ -276,15 +337,18 @@ foreach corner {ss ff} {
 }
 
 # Record
-set file [open $reports/eco_swaps.txt w]
-puts $file "# Cells swapped by the ECO stage: instance, former cell (data cells and drivers to SLVT, clock buffers to LVT)"
-dict for {name cell} $swapped {
-  puts $file "$name $cell"
-}
-dict for {name cell} $clock_swaps {
-  puts $file "$name $cell"
+# The swaps go to a file that flow/eco_apply.tcl applies to the routed database in a session of its
+# own, since this session's database has lost the router's patches to extraction and is not written.
+set file [open $reports/eco_swaps.txt.part w]
+puts $file "# Cells swapped by the ECO stage (flow/eco.tcl), applied by flow/eco_apply.tcl: instance, former cell,"
+puts $file "# new cell (data cells and drivers to SLVT, clock buffers to LVT, registers to RVT)"
+foreach swaps [list $swapped $clock_swaps $register_swaps] {
+  dict for {name cell} $swaps {
+    puts $file "$name $cell [get_property [cell_of $name] ref_name]"
+  }
 }
 close $file
+file rename -force $reports/eco_swaps.txt.part $reports/eco_swaps.txt
 figure eco_vt_swaps [dict size $swapped]
 figure eco_reverted_for_hold $reverted
 figure slew_violations_after [llength [slew_violators]]
@@ -293,5 +357,4 @@ file delete -force $reports/eco_worst_paths.txt
 worst_paths $reports/eco_worst_paths.txt
 cell_figures
 
-write_db $build/5_eco.odb
 stage_done eco

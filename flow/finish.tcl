@@ -2,6 +2,8 @@
 
 set corners {ss ff}
 source flow/common.tcl
+source flow/rvt.tcl
+read_rvt_libraries
 source flow/route_reports.tcl
 
 set build $::env(BUILD)

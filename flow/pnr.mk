@@ -51,8 +51,8 @@ cts: place
 	  env STEP=hold SDC=$(FUNC_SDC) $(OPENROAD) -log $(BUILD)/logs/4_3_hold.log flow/cts.tcl
 
 ROUTE_SCRIPTS = flow/common.tcl flow/route.tcl flow/route_reports.tcl
-ECO_SCRIPTS = flow/common.tcl flow/eco.tcl flow/route_reports.tcl
-FINISH_SCRIPTS = flow/common.tcl flow/finish.tcl flow/route_reports.tcl
+ECO_SCRIPTS = flow/common.tcl flow/rvt.tcl flow/eco.tcl flow/route_reports.tcl
+FINISH_SCRIPTS = flow/common.tcl flow/rvt.tcl flow/finish.tcl flow/route_reports.tcl
 
 # Detailed routing gives the same result again only on the same thread count, so both routing
 # stages run on six threads, whatever THREADS is.
@@ -66,17 +66,21 @@ route: cts
 	  --env FLOW_HOME -- \
 	  env SDC=$(FUNC_SDC) $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_route.log flow/route.tcl
 
-# Setup, hold and slew repair on the routed design's extraction, and routing of the changed nets
+# Setup, hold and slew repair by threshold swaps on the routed design's extraction (no net is routed again)
 eco: route
-	$(STAMP) $(BUILD)/5_eco.odb --inputs $(BUILD)/5_route.odb $(FUNC_SDC) $(ECO_SCRIPTS) --env FLOW_HOME -- \
+	$(STAMP) $(BUILD)/reports/eco_swaps.txt --inputs $(BUILD)/5_route.odb $(FUNC_SDC) $(ECO_SCRIPTS) \
+	  --env FLOW_HOME -- \
 	  env SDC=$(FUNC_SDC) $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_eco.log flow/eco.tcl
+	$(STAMP) $(BUILD)/5_eco.odb --inputs $(BUILD)/5_route.odb $(BUILD)/reports/eco_swaps.txt flow/common.tcl \
+	  flow/rvt.tcl flow/eco_apply.tcl --env FLOW_HOME -- \
+	  $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_eco_apply.log flow/eco_apply.tcl
 
 # Fill, final database and DEF, GDS and the layout picture
 finish: eco
 	$(STAMP) $(BUILD)/6_final.odb $(BUILD)/6_final.def --inputs $(BUILD)/5_eco.odb $(FUNC_SDC) $(FINISH_SCRIPTS) \
 	  --env FLOW_HOME -- \
 	  env SDC=$(FUNC_SDC) $(ROUTE_OPENROAD) -log $(BUILD)/logs/6_finish.log flow/finish.tcl
-	$(STAMP) $(BUILD)/6_final.gds --inputs $(BUILD)/6_final.def flow/stream_gds.sh --env FLOW_HOME -- \
+	$(STAMP) $(BUILD)/6_final.gds --inputs $(BUILD)/6_final.def flow/stream_gds.sh flow/def_short_ends.py --env FLOW_HOME -- \
 	  flow/stream_gds.sh $(BUILD)
 	$(STAMP) $(BUILD)/final.png --inputs $(BUILD)/6_final.def scripts/layout_picture.py -- \
 	  $(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/6_final.def $(BUILD)/final.png

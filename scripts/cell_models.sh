@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Simulation models of the kit's LVT and SLVT cells, from their Liberty functions
+# Simulation models of the kit's LVT and SLVT cells and RVT registers, from their Liberty functions
 #
 # Usage: scripts/cell_models.sh FOLDER writes FOLDER/cells.v. read_liberty leaves out the clock gate,
 # whose model is sim/ICGx1_ASAP7_75t_L.sv.
@@ -21,6 +21,8 @@ for flavour in LVT SLVT; do
   done
   reads="$reads read_liberty -ignore_miss_func -ignore_miss_data_latch $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib;"
 done
+# RVT registers, which the ECO stage may use to mend hold
+reads="$reads read_liberty -ignore_miss_func -ignore_miss_data_latch $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib;"
 
 rm -f "$folder/cells.v"
 TMPDIR=/tmp yosys -q -l "$folder/cells.log" -p "$reads write_verilog -noattr $folder/cells.v" > /dev/null || {

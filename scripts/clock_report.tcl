@@ -42,6 +42,8 @@ set limits {
 
 set corners [list $corner]
 source flow/common.tcl
+source flow/rvt.tcl
+read_rvt_libraries
 read_db $db_path
 set block [ord::get_db_block]
 

@@ -13,6 +13,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 LEF_FILES = ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+             "asap7sc7p5t_28_R_1x_220121a.lef",
              "fakeram_256x64.lef", "fakeram_256x128.lef")
 
 # Units by instance name, first match wins

@@ -59,6 +59,8 @@ if {[info exists ::env(CORNER)]} {
   }
   set corners [list $corner]
   source flow/common.tcl
+  source flow/rvt.tcl
+  read_rvt_libraries
   read_db $db_path
   set block [ord::get_db_block]
 

@@ -12,12 +12,15 @@ set limit_pct 28.0
 
 set corners ss
 source flow/common.tcl
+source flow/rvt.tcl
+read_rvt_libraries
 if {[info exists ::env(NETLIST)] && $::env(NETLIST) ne ""} {
   set source $::env(NETLIST)
   if {![file readable $source]} {
     fail "cannot read $source"
   }
   read_views
+  read_rvt_views
   read_verilog $source
   link_design lce
 } else {
