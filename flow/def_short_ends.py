@@ -10,8 +10,9 @@ gives the joined path the end extension of 0, so the metal beyond the last full 
 This copy drops each such last point, so that the path ends on the point before it with the default
 extension, which is the same metal as the two segments together. A point is dropped only where it
 is the last of its wire, the two points lie on one axis, both coordinates that differ are written
-out, and the distance is at most half the narrowest routing width (9 nm). Every other short end is
-left as it is, and the stream stage then stops on KLayout's warning.
+out, the point before it is not the wire's first (a wire of one short segment stays whole), and the
+distance is at most half the narrowest routing width (9 nm). Every other short end is left as it is,
+and the stream stage then stops on KLayout's warning.
 
 Usage: def_short_ends.py IN.def OUT.def   (prints the number of points dropped)
 """
@@ -22,7 +23,10 @@ import sys
 HALF_WIDTH_UM = 0.009
 
 POINT_PAIR = re.compile(
-    r"\(\s*(\S+)\s+(\S+)\s*\)(\s*)\(\s*(\S+)\s+(\S+)\s+0\s*\)(?=\s*(?:;|NEW\b|\+))")
+    r"(\S+)(\s+)\(\s*(\S+)\s+(\S+)\s*\)(\s*)\(\s*(\S+)\s+(\S+)\s+0\s*\)(?=\s*(?:;|NEW\b|\+))")
+# What may stand before the point ahead of the dropped one: the end of an earlier point, or a via.
+# After a layer name that point begins the wire, the short segment is the whole wire, and it stays.
+BEFORE = re.compile(r"^(\)|VIA\w*)$")
 
 
 def main():
@@ -43,7 +47,9 @@ def main():
 
     def shorten(match):
         nonlocal dropped
-        x0, y0, _, x1, y1 = match.groups()
+        before, space, x0, y0, _, x1, y1 = match.groups()
+        if not BEFORE.match(before):
+            return match.group(0)
         if y1 == "*" and x0 != "*" and x1 != "*":
             distance = abs(int(x1) - int(x0))
         elif x1 == "*" and y0 != "*" and y1 != "*":
@@ -53,7 +59,7 @@ def main():
         if distance > limit:
             return match.group(0)
         dropped += 1
-        return "( %s %s )" % (x0, y0)
+        return "%s%s( %s %s )" % (before, space, x0, y0)
 
     nets = POINT_PAIR.sub(shorten, text[start:end])
     with open(sys.argv[2], "w") as f:
