@@ -91,3 +91,23 @@ include SRAM timing rest on their typical-only views and are estimates.
      - not reached
      - 13,779
      - full_pass_2.rst (ports buffered, shift hold, ECO by threshold swaps; lvs loses 9 M2 wires)
+   * - full-2b
+     - whole sign-off, SIGNOFF PASS
+     - 99a1729
+     - +2.2 (SS)
+     - 0.0
+     - +0.1 (FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 13,779
+     - full_pass_2b.rst (full-2's routing; ECO applied to the routed database with the router's patches, RVT register for the last hold miss, stream filter; own clock check misses at SS)
+   * - tree trial
+     - global route
+     - not committed
+     - -30.0 (global route, SS)
+     - -207.8
+     - -5.0 (FF)
+     - 0
+     - not reached
+     - 
+     - full_pass_2b.rst, last section (branches at most 40 um, gate copies for far registers; latest branch estimated 356.0 ps against 412.9)

@@ -4,31 +4,34 @@ Discovery-LCE is the latent quantizer and range encoder of the camera SoC's lear
 
 ![Routed layout](runs/final.png)
 
-The picture is the routed design of the second full pass (macros dark grey, standard cells coloured by unit, decaps and fill left out, pins red); see runs/full_pass_2.rst.
+The picture is the routed design of the second full pass (macros dark grey, standard cells coloured by unit, decaps and fill left out, pins red); see runs/full_pass_2.rst and runs/full_pass_2b.rst.
 
-**Status: not signed off.** The second full pass (run full-2) took the frozen RTL (commit 616f361) again through the clock tree, routing, the ECO stage, fill and the GDS, and `make signoff` ran the whole sign-off on it. The sign-off command had not ended when this was written: the checks that had ended and their misses are in runs/full_pass_2.rst and signoff/pending. `make signoff` was also started from a clean clone; it had not ended either. The SRAM clock fault of the first pass is gone: the gate-level bench, the SRAM-clock equivalence, power and IR drop pass where they had failed.
+**Status: the sign-off command passes; one target of the specification is still missed.** Run full-2b (the second full pass's routed design, with the ECO and finishing stages again at commit 99a1729) gave `SIGNOFF PASS lce: 28 passed` in a whole `make signoff` (runs/full_pass_2b.rst). The project's own clock check still finds clk_core's insertion delay (417.3 ps) and skew (106.2 ps) over the specification's 350 ps and 80 ps at SS; they are within the limits at TT and FF. That miss stands in signoff/pending, and the block does not meet all its targets until the clock tree is rebuilt. Hold at FF passes by 0.1 ps, and figures through the SRAMs rest on their typical-only views.
 
 ## Targets and results
 
-Figures from run full-2 (runs/full_pass_2.rst) unless the run column says otherwise. Timing is with 5% OCV and the SDC's uncertainty, on extracted parasitics. Figures that include the SRAMs rest on their typical-only timing views and are estimates.
+Figures from run full-2b (runs/full_pass_2b.rst), whose routing is full-2's (runs/full_pass_2.rst), unless the run column says otherwise. Timing is with 5% OCV and the SDC's uncertainty, on extracted parasitics. Figures that include the SRAMs rest on their typical-only timing views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput (bench workload) | at least 1,490 latents per 1,000 cycles | 1,809 | full-1 (RTL bench) |
-| clk_core setup, routed | not negative at SS and FF | +2.2 ps at SS after the ECO (-12.6 before), +192.0 ps at FF | full-2, eco and finishing stages |
-| Hold, routed | not negative | +1.8 ps at SS; -5.2 ps at FF on one scan-input path | full-2, eco and finishing stages |
-| clk_cfg setup, routed | not negative | +126.7 ps at SS | full-2 |
-| Cells | about 50,000 planned, 100,000 ceiling | 85,639 synthesized, 102,383 placed (12,360 of them hold buffers) | full-2 |
-| Utilization | 54% at the floorplan | 54.15% before taps; 61.73% routed | full-2 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | full-2b, signoff |
+| clk_core setup, routed | not negative at SS and FF | +2.2 ps at SS after the ECO (-12.6 before), +190.4 ps at FF | full-2b, signoff |
+| Hold, routed | not negative | +1.8 ps at SS, +0.1 ps at FF (-7.5 before the ECO), in both modes | full-2b, signoff |
+| clk_cfg setup, routed | not negative | +126.7 ps at SS | full-2b, finishing stage |
+| Cells | about 50,000 planned, 100,000 ceiling | 85,639 synthesized, 102,383 placed (12,360 of them hold buffers) | full-2b |
+| Utilization | 54% at the floorplan | 54.15% before taps; 61.73% routed | full-2b |
 | Outline | 2.5:1 | die 313.2 x 125.28 um, 2.500:1 | full-1, scripts/outline.tcl |
-| SLVT share | at most 28% of cells | 1.66% | full-2, eco stage |
-| Routing | no router violation, M2 to M7 | 0 violations, 591,585 um, 1,063,299 vias | full-2 |
-| Bench, coverage | pass | pass | full-2, signoff |
-| Insertion delay, skew | clk_core 350 ps, 80 ps | SS 417.3 ps and 106.2 ps (miss); TT 325.6 / 77.0, FF 287.7 / 71.9; clk_cfg within limits | full-2, scripts/clock_report.tcl |
-| LVS | clean | 9 M2 wires missing from the GDS | full-2, signoff |
-| Power, IR drop | IR drop at most 2% | pass | full-2, signoff |
+| SLVT share | at most 28% of cells | 1.66% (one register in RVT) | full-2b, scripts/slvt_share.tcl |
+| Routing, DRC | no violation, M2 to M7 | 0 (sign-off routing and drc); 591,585 um, 1,063,299 vias | full-2b, signoff |
+| Bench, coverage, mutants | pass | pass | full-2b, signoff |
+| Insertion delay, skew | clk_core 350 ps, 80 ps | SS 417.3 ps and 106.2 ps (miss); TT 325.6 / 77.0, FF 287.7 / 71.9; clk_cfg within limits | full-2b, scripts/clock_report.tcl |
+| Loop-path slack | not negative at SS, TT and FF | pass | full-2b, scripts/loop_slack.tcl |
+| Scan shift, four-state reset | every chain shifts; no control output unknown after reset | pass (16 chains; RTL, synthesized and final netlists) | full-2b, own checks |
+| LVS | clean | pass | full-2b, signoff |
+| Power, IR drop | IR drop at most 2% | pass; 77.9 mW (workload activity) | full-2b, signoff |
 
-The sign-off verdict, the own checks (insertion delay, skew, loop slack, scan shift, four-state reset) and the other checks of run full-2 are given in runs/full_pass_2.rst; those of run full-1 in runs/full_pass.rst.
+The sign-off verdict and the own checks of run full-2b are in runs/full_pass_2b.rst, with the worst path of each mode and corner in runs/full_pass_2b_paths.txt; the stage figures of full-2 in runs/full_pass_2.rst, and those of full-1 in runs/full_pass.rst.
 
 ## Layout of the repository
 
@@ -67,9 +70,9 @@ The build needs, on the PATH: the `signoff` command (the project's sign-off), Yo
 
 ## Open items
 
-Every miss of the whole sign-off run is listed in signoff/pending; the main ones are in runs/full_pass_2.rst.
+signoff/pending lists every miss; in run full-2b the sign-off command has none, and the own clock check has one.
 
-- The GDS stream loses nine short M2 wires that KLayout joins into the path before them (lvs fails on them).
-- One hold miss at FF (-5.2 ps, scan-input path) needs a hold buffer and a rerouting ECO; the detailed router restarts on every net when asked to route a few.
-- The clock tree's balancing estimates arrivals before routing; the routed tree's spread and insertion are in the run record.
+- clk_core insertion delay and skew at SS (417.3 ps and 106.2 ps against 350 and 80). Most branches carry three to five balance pads because the balance target is set by branches whose nets span up to 80 um and by single registers far from a clock gate that they share; runs/full_pass_2b.rst gives the analysis and a trial tree that is not yet routed.
+- Hold at FF passes by 0.1 ps. A hold buffer after routing is still out of reach: the detailed router restarted on every net when asked to route a few (run full-1's trial).
 - 12,360 hold buffers: the functional hold repair alone adds 11,163, whatever the margin (10 or 15 ps).
+- The rtl check compares the quantizer's four shift arrays by random runs only ([[retimed]] in signoff/lce.toml), because synthesis maps them as memories of another row width; keeping their names in synthesis needs a new netlist.
