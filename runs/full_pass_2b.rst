@@ -113,9 +113,30 @@ delay was 108 ps on the slow edge that reached it), and single registers (read_s
 each lane) that share one clock gate with a group of several hundred registers elsewhere. The pads,
 sized on placement estimates, then carry every other branch up to that target.
 
-A trial tree (branches at most 40 um across and six leaves, and a copy of a shared gate for each
-group of its registers more than 40 um from the median of that gate's registers) estimated the
-latest branch at 356.0 ps instead of 412.9, with 1,438 buffers below the trunk instead of 2,084 and
-8,580 hold buffers after the clock stage instead of 11,999. Its global route had no overflow, but
-setup at SS read -30.0 ps there (full-2: -11.4). It is recorded in runs/runs.rst; it is not the
-flow of this commit.
+Trial tree
+==========
+
+A trial tree was built in a separate work folder from the same placed design (its flow is not that
+of this commit): branches at most 40 um across with at most six leaves (80 um and eight here), and a
+copy of a shared clock gate, with the same enable and test enable, at the centre of each group of its
+registers more than 40 um from the median of that gate's registers (32 copies). At the clock stage it
+estimated the latest branch at 356.0 ps instead of 412.9, with 1,438 buffers below the trunk
+instead of 2,084 and 8,580 hold buffers instead of 11,999. It was routed (global route without
+overflow, setup at SS -30.0 ps there against -11.4; detailed route to 0 violations; 584,923 um,
+1,035,116 vias, 98,291 cells with 8,937 hold buffers, 60.94% utilization; the routing stage took
+122 minutes against 143) and taken
+through the ECO and finishing stages:
+
+- ECO: setup at SS -18.4 to +2.2 ps (196 cells to SLVT); hold at FF -6.2 to +0.2 ps (13 clock
+  buffers to LVT, 5 registers to RVT, and one buffer behind the scan_in[13] port to RVT, a step
+  that the flow of this commit does not have).
+- Own clock check, on the finishing stage's extraction (the same rules as sign-off's): clk_core
+  SS 349.0 ps insertion and 58.5 ps skew, TT 281.0 / 50.4, FF 248.1 / 50.0; clk_cfg SS 314.5 /
+  15.9. Both limits are met at every corner, insertion at SS by 1.0 ps.
+- One slew violation is left, at SS (-8.7 ps) and FF (-13.2 ps) on _154411_/A: the gate copies took
+  their test enable from the original gate's tie-low net, which then ran 230 um across the die. Each
+  copy needs its own tie cell, which means building the tree again.
+
+So the trial meets the clock targets that this commit misses, but not yet sign-off's slew limit;
+it is the next step (tie cells for the gate copies, then the clock stage, routing and sign-off
+again, about four hours).

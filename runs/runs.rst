@@ -102,12 +102,12 @@ include SRAM timing rest on their typical-only views and are estimates.
      - 13,779
      - full_pass_2b.rst (full-2's routing; ECO applied to the routed database with the router's patches, RVT register for the last hold miss, stream filter; own clock check misses at SS)
    * - tree trial
-     - global route
+     - ECO and finishing
      - not committed
-     - -30.0 (global route, SS)
-     - -207.8
-     - -5.0 (FF)
+     - +2.2 (eco, SS)
+     - 0.0
+     - +0.2 (FF)
      - 0
-     - not reached
-     - 
-     - full_pass_2b.rst, last section (branches at most 40 um, gate copies for far registers; latest branch estimated 356.0 ps against 412.9)
+     - 0 router violations
+     - 13,487
+     - full_pass_2b.rst, Trial tree (branches at most 40 um, gate copies for far registers; clk_core SS 349.0 ps / 58.5 ps; one slew violation on the copies' tie net)
