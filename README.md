@@ -58,7 +58,7 @@ This runs Verilator lint, the unit benches, the reference model's tests, the for
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco` (threshold-swap ECO on the routed database), `make finish` (fill, final database and GDS), `make function`, `make vectors` (regenerates tests/cases from the model), `make own-checks` (the project's own sign-off scripts on the final database) and `make signoff`. A stage reruns when the content of its inputs or its command changes (flow/stamp.py keeps a hash beside each output), so `build/` can be kept between runs. OpenROAD runs on four threads before routing and six in routing, whatever THREADS is, because results repeat only at the same count.
 
-`make signoff` rebuilds the block to GDS, runs `signoff run signoff/lce.toml` whole with `--record` (runs/signoff.csv), and then the project's own checks (`make own-checks`) on the final database with sign-off's parasitics. It runs outside CI. The routing stage took 143 minutes and about 18 GB on six threads in run full-2; the whole command, from a placed design, about four hours.
+`make signoff` rebuilds the block to GDS, runs `signoff run signoff/lce.toml` whole with `--record` (runs/signoff.csv), and then the project's own checks (`make own-checks`) on the final database with sign-off's parasitics. It runs outside CI. The routing stage took 143 minutes and about 18 GB on six threads in run full-2; the whole command, from a placed design, about four hours. It exits non-zero while any own check misses. From a clean clone with an empty HOME, `make signoff` was started on an empty build folder at commit 699c921 and, with that folder kept, run again at commit bbccc2a, which rebuilt the ECO and finishing stages and gave `SIGNOFF PASS lce: 27 passed` (the lock check is N/A there, since no locked copy sits beside the clone) and the same own-check results as run full-2b.
 
 ## RTL freeze
 
