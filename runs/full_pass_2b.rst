@@ -137,6 +137,14 @@ through the ECO and finishing stages:
   their test enable from the original gate's tie-low net, which then ran 230 um across the die. Each
   copy needs its own tie cell, which means building the tree again.
 
+A whole sign-off run on the trial (in its work folder, whose pending list was still d675574's)
+ended ``SIGNOFF FAIL lce (not signed off): 22 passed; failed: rtl, drc, lvs, electrical; open:
+slack``. rtl, drc and lvs failed only on their stale pending rows; equiv and rtl pass with the gate
+copies, and routing, gatesim, power and ir pass. The real misses: electrical, slew on _154411_/A in
+every mode and corner (0.3286 to 0.3332 ns, at most 0.32); slack, hold at FF by 0.97 ps in both modes
+on s_axis_tdata[4] to u_in.skid_q[0][160]_reg/D, a port path that the trial's ECO read as +0.2 ps.
+The own clock check with that run's parasitics gave the figures above.
+
 So the trial meets the clock targets that this commit misses, but not yet sign-off's slew limit;
 it is the next step (tie cells for the gate copies, then the clock stage, routing and sign-off
 again, about four hours).

@@ -70,7 +70,7 @@ The build needs, on the PATH: the `signoff` command (the project's sign-off), Yo
 
 ## Open items
 
-signoff/pending lists every miss; in run full-2b the sign-off command has none, and the own clock check has one.
+signoff/pending lists every miss; in run full-2b the sign-off command has none, and the own clock check has one (clk_core insertion and skew at SS).
 
 - clk_core insertion delay and skew at SS (417.3 ps and 106.2 ps against 350 and 80). Most branches carry three to five balance pads because the balance target is set by branches whose nets span up to 80 um and by single registers far from a clock gate that they share; runs/full_pass_2b.rst gives the analysis and a routed trial tree (shorter branches, copies of shared gates) that met both limits at every corner (SS 349.0 ps and 58.5 ps) but left one slew violation on the copies' shared tie net; it is not this commit's flow.
 - Hold at FF passes by 0.1 ps. A hold buffer after routing is still out of reach: the detailed router restarted on every net when asked to route a few (run full-1's trial).
