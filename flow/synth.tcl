@@ -35,7 +35,10 @@ set channel [open design.json]
 set design [::json::json2dict [read $channel]]
 close $channel
 set top [dict get $design top]
-read_slang --top $top --ignore-assertions {*}[dict get $design files]
+# No unpacked array is taken for a memory: the SRAMs are macros, and Yosys's memory passes had mapped the
+# quantizer's shift arrays into rows of another width, whose flops then matched no RTL register by name
+# (the rtl check of the sign-off command, 568 registers). As flops they keep their RTL names.
+read_slang --top $top --ignore-assertions --no-implicit-memories {*}[dict get $design files]
 hierarchy -check -top $top
 
 # Elaborate and flatten

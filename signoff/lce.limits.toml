@@ -98,3 +98,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_latents_per_kcycle"
 min = 1490
+
+# outline, fixed at RTL freeze: the 2.5:1 die whose core holds the frozen netlist and the SRAMs at 54%
+# (313.2 x 125.28 um, 39,238 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 39300

@@ -46,17 +46,6 @@ model = ["sim/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
-# Shift arrays that synthesis maps as memories of another shape
-# Yosys's memory passes take each of these unpacked arrays for a memory and map it into flops of
-# other rows: the quantizer's word buffer (four 64-bit words) as two rows of 128 bits, each token FIFO
-# as one row of 225 bits, the two 4-bit length stages as one row of 8. The flops then carry names
-# that match no RTL register bit for bit, and the rtl check found their next states different by
-# name (568 registers with what they feed). What they feed rests on the random runs.
-[[retimed]]
-registers = ["u_lane*.u_quant.word_q*", "u_lane*.u_quant.fifo0_q*", "u_lane*.u_quant.fifo1_q*",
-             "u_lane*.u_quant.d_length_q*"]
-reason = "the memory passes of synthesis map these four shift arrays of the quantizer as rows of another width, so their flops are named by row and bit, not by the RTL's word and bit"
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
