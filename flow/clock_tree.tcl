@@ -11,12 +11,14 @@ set delay_buffer BUFx4_ASAP7_75t_SL
 set branch_buffer BUFx12_ASAP7_75t_SL
 set leaf_buffer BUFx12_ASAP7_75t_SL
 set leaf_size 24
-set branch_size 8
+set branch_size 6
 set leaf_span 30.0
 set pad_buffer BUFx2_ASAP7_75t_L
+set sram_buffer BUFx12_ASAP7_75t_SL
 set pad_delay 20.0
 set balance_window 30.0
-set branch_span 80.0
+set branch_span 40.0
+set copy_distance 40.0
 
 # SRAM clock pins
 # The tree builder puts macros on a tree of their own, which clocked them well before the registers.
@@ -34,29 +36,105 @@ proc detach_sram_clocks {} {
   return $detached
 }
 
-# Each SRAM takes its clock from the nearest ungated branch buffer, one level above the register leaves, so
-# it is clocked a little before its registers. That helps the read path, whose clock-to-output is
-# long, and the SRAMs' own hold.
-proc attach_sram_clocks {detached branch_nets} {
+# Each SRAM takes its clock from a buffer of its own beside its clock pin, so that no register
+# branch carries the SRAM's pin and wire: hung on a branch net, as before, the SRAM made its branch
+# the latest of the tree, and every other branch was padded up to it.
+# An SRAM whose inputs all come straight from registers (through buffers at most) takes that buffer
+# from the column of its lane. It is then clocked about three stages ahead of the registers around
+# it, which helps its read path, whose clock-to-output is long, and clears the hold of its inputs
+# (about 50 ps in the SRAM's view), at the cost of that much of a register-to-SRAM path's period.
+# An SRAM with logic ahead of an input (the output FIFO's, whose enable follows m_axis_tready)
+# takes its buffer from the tap that feeds the nearest ungated branch instead, two stages ahead.
+proc attach_sram_clocks {detached branch_nets columns} {
+  global sram_buffer clock_count
   foreach entry $detached {
     lassign $entry pin root
+    lassign [pin_point $pin] x y
     set pin_box [$pin getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
-    set best ""
-    set best_distance 1e12
-    foreach net $branch_nets {
-      set box [[[$net getFirstOutput] getInst] getBBox]
-      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best $net
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2000.0}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2000.0}]
+    if {[sram_inputs_registered [$pin getInst]]} {
+      set best 0
+      foreach column_x $columns column {0 1 2 3 4 5} {
+        if {abs($column_x - $x) < abs([lindex $columns $best] - $x)} {
+          set best $column
+        }
+      }
+      set source [column_for $best $y]
+    } else {
+      set best ""
+      set best_distance 1e12
+      foreach net $branch_nets {
+        lassign [pin_point [$net getFirstOutput]] branch_x branch_y
+        set distance [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $net
+        }
+      }
+      # The branch buffer's input comes from its delay buffer, whose input is the tap's net.
+      set delay [[[input_pin [[$best getFirstOutput] getInst]] getNet] getFirstOutput]
+      set source [[input_pin [$delay getInst]] getNet]
+    }
+    set sram_clock [clock_buffer clk_sram_[incr clock_count] $sram_buffer $x $y $source]
+    $pin connect $sram_clock
+    puts [format "sram clock: %s on its own buffer from %s" [[$pin getInst] getName] [$source getName]]
+  }
+}
+
+# Whether every input of an SRAM but its clock is driven by a register or a tie cell, through buffers and
+# inverters at most (the registers have only QN)
+proc sram_inputs_registered {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return 0
+      }
+      set source [$driver getInst]
+      if {[[$source getMaster] isSequential] || [string match TIE* [[$source getMaster] getName]]} {
+        break
+      }
+      if {![regexp {^(BUF|HB|INV)[^_]*_ASAP7} [[$source getMaster] getName]]} {
+        return 0
+      }
+      set net [[input_pin $source] getNet]
+      if {$net eq "NULL"} {
+        return 0
       }
     }
-    $pin connect $best
-    puts [format "sram clock: %s on %s, %.1f um away" [[$pin getInst] getName] [$best getName] \
-      [expr {$best_distance / 1000.0}]]
+    if {![[$source getMaster] isSequential] && ![string match TIE* [[$source getMaster] getName]]} {
+      return 0
+    }
   }
+  return 1
+}
+
+# Gate sizes
+# ICGx1 is a weak driver: beside a group of registers it drives several branch buffers, and it was
+# the slowest stage of the latest branches. Each gate of clk_core gets a size by the buffers that it
+# drives; the divider's gate keeps its cell.
+proc size_gates {} {
+  set db [ord::get_db]
+  set sized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match ICGx1_* $master] || [string match u_clk_div.* [$inst getName]]} {
+      continue
+    }
+    set loads [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+    if {$loads <= 1} {
+      continue
+    }
+    set size [expr {$loads == 2 ? 2 : ($loads <= 4 ? 3 : 4)}]
+    $inst swapMaster [$db findMaster [string map [list ICGx1_ ICGx${size}_] $master]]
+    incr sized
+  }
+  puts "clock tree: $sized gates sized up by their loads"
 }
 
 proc output_net {inst} {
@@ -275,9 +353,132 @@ proc lane_macro {lane unit} {
   die_with "no SRAM $unit in lane $lane"
 }
 
+# Copies of a shared clock gate
+# Synthesis gives one gate to each enable, and some enables serve registers spread over the die: a
+# few registers far from the large group of their gate then set the tree's latest branch, and every
+# other branch is padded up to it. Registers more than copy_distance um from the median of their
+# gate's registers are grouped (each group at most copy_distance um across), and each group gets a
+# copy of the gate at its centre, with the same enable and clock. A copy takes its test enable from
+# the net that drives the scan enable of its nearest register, so that it hangs on the scan enable's
+# own buffering nearby; the original gate's test enable net would otherwise be drawn across the die.
+proc copy_shared_gates {port} {
+  global copy_distance
+  set block [ord::get_db_block]
+  set copies 0
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [gate_drives_gates $inst]} {
+      continue
+    }
+    if {[[$inst findITerm CLK] getNet] ne $port} {
+      continue
+    }
+    set points {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend points [concat [pin_point $iterm] [list $iterm]]
+      }
+    }
+    if {[llength $points] < 2} {
+      continue
+    }
+    set xs [lsort -real [lmap point $points {lindex $point 0}]]
+    set ys [lsort -real [lmap point $points {lindex $point 1}]]
+    set middle [expr {[llength $points] / 2}]
+    set median_x [lindex $xs $middle]
+    set median_y [lindex $ys $middle]
+    set far {}
+    foreach point $points {
+      lassign $point x y
+      if {abs($x - $median_x) + abs($y - $median_y) > $copy_distance} {
+        lappend far $point
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    incr gates
+    set enable [[$inst findITerm ENA] getNet]
+    set test_enable [[$inst findITerm SE] getNet]
+    foreach group [clusters $far 1000000 $copy_distance] {
+      lassign [centre $group] x y
+      set name "[$inst getName]_copy[incr copies]"
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      $copy setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+      $copy setPlacementStatus PLACED
+      set gated [odb::dbNet_create $block $name]
+      $gated setSigType CLOCK
+      [$copy findITerm GCLK] connect $gated
+      [$copy findITerm CLK] connect $port
+      [$copy findITerm ENA] connect $enable
+      [$copy findITerm SE] connect [nearest_test_enable $group $x $y $test_enable]
+      foreach point $group {
+        set pin [lindex $point 2]
+        $pin disconnect
+        $pin connect $gated
+      }
+    }
+  }
+  puts "clock tree: $copies copies of $gates shared clock gates"
+}
+
+# The scan enable net of the register nearest a point among a group, else the given net
+proc nearest_test_enable {group x y fallback} {
+  set best $fallback
+  set best_distance 1e12
+  foreach point $group {
+    set se [[[lindex $point 2] getInst] findITerm SE]
+    if {$se eq "NULL" || [$se getNet] eq "NULL"} {
+      continue
+    }
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [$se getNet]
+    }
+  }
+  return $best
+}
+
+# The cells from a clock net up to the port, with the leaf count of each net, for the stage's log
+proc clock_path {net} {
+  set path {}
+  for {set depth 0} {$depth < 30 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    lassign [pin_point $driver] x y
+    set sta_pin [get_pins -quiet "[$inst getName]/[[$driver getMTerm] getName]"]
+    set arrival [expr {$sta_pin eq "" ? "" : [slow_arrival $sta_pin]}]
+    if {$arrival eq ""} {
+      set arrival 0.0
+    }
+    lappend path [format "%s(%s,%d loads,%.0f,%.0f,%.1f ps)" [$inst getName] \
+      [string map {_ASAP7_75t ""} [[$inst getMaster] getName]] [expr {[llength [$net getITerms]] - 1}] $x $y $arrival]
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      set input [[input_pin $inst] getNet]
+    }
+    set net $input
+  }
+  join $path " < "
+}
+
+# The column net of a column (one net for the column's whole height)
+proc column_for {column y} {
+  lindex $::column_nets $column
+}
+
 proc build_clock_tree {} {
   global trunk_buffer spine_buffer tap_buffer delay_buffer tap_size spread_limit clock_count
-  global pad_buffer pad_delay balance_window gate_distance column_rise
+  global pad_buffer pad_delay balance_window gate_distance column_rise sram_buffer
   set block [ord::get_db_block]
   set clock_count 0
   set detached [detach_sram_clocks]
@@ -303,6 +504,8 @@ proc build_clock_tree {} {
   set bounds [lrange [list $west_edge {*}[lmap channel $channels {expr {$channel + $pitch / 2}}]] 0 end-1]
   lappend bounds $east_edge
   set trunk_y [expr {$core_south + 1.0}]
+
+  copy_shared_gates [[$block findBTerm clk_core] getNet]
 
   # Gates to their registers
   # Global placement leaves some gates far from the registers they clock, up to a column away, which
@@ -332,21 +535,25 @@ proc build_clock_tree {} {
   puts "clock tree: $moved gates moved to their registers"
 
   # Trunk
+  # The root drives both half trunks over one wide wire: a split buffer at the centre, as before,
+  # added a stage of about 60 ps at SS to every register (estimated on placement), more than the
+  # wire that it shortened.
   set port [[$block findBTerm clk_core] getNet]
-  set split_x [expr {([lindex $columns 0] + [lindex $columns end]) / 2}]
   set root [clock_buffer clk_root $trunk_buffer [expr {$core_west + 2.0}] $trunk_y $port]
-  set split [clock_buffer clk_split $trunk_buffer $split_x $trunk_y $root]
   set west_x [expr {([lindex $columns 0] + [lindex $columns 2]) / 2}]
   set east_x [expr {([lindex $columns 3] + [lindex $columns 5]) / 2}]
-  set west [clock_buffer clk_half_west $trunk_buffer $west_x $trunk_y $split]
-  set east [clock_buffer clk_half_east $trunk_buffer $east_x $trunk_y $split]
-  set trunk_nets [list $root $split $west $east]
-  set column_nets {}
+  set west [clock_buffer clk_half_west $trunk_buffer $west_x $trunk_y $root]
+  set east [clock_buffer clk_half_east $trunk_buffer $east_x $trunk_y $root]
+  set trunk_nets [list $root $west $east]
+  # One column buffer in each column, column_rise above the trunk. Two column buffers, one in each
+  # half of the core's height, were tried: the northern one's wire from the trunk cost more than the
+  # shorter tap wires gained (latest branch 347.5 ps against 340.2 ps, placement estimates at SS).
+  set ::column_nets {}
   foreach x $columns column {0 1 2 3 4 5} {
     set half [expr {$column < 3 ? $west : $east}]
     set column_net [clock_buffer clk_column_$column $trunk_buffer $x [expr {$trunk_y + $column_rise}] $half]
     lappend trunk_nets $column_net
-    lappend column_nets $column_net
+    lappend ::column_nets $column_net
   }
 
   # Registers without a gate
@@ -370,7 +577,7 @@ proc build_clock_tree {} {
       if {[gate_drives_gates $inst]} {
         lappend divider_gates [list $iterm $column]
       } elseif {[gate_spread $inst] > $spread_limit} {
-        $iterm connect [lindex $column_nets $column]
+        $iterm connect [column_for $column $y]
       } else {
         dict lappend tap_loads $column [list $x $y $iterm]
       }
@@ -440,7 +647,7 @@ proc build_clock_tree {} {
   dict for {column loads} $tap_loads {
     foreach cluster [clusters $loads $tap_size] {
       lassign [centre $cluster] x y
-      set tap [clock_buffer clk_tap_[incr clock_count] $tap_buffer $x $y [lindex $column_nets $column]]
+      set tap [clock_buffer clk_tap_[incr clock_count] $tap_buffer $x $y [column_for $column $y]]
       foreach load $cluster {
         [lindex $load 2] connect $tap
       }
@@ -448,7 +655,8 @@ proc build_clock_tree {} {
   }
   # Only branches of ungated registers may clock an SRAM: a branch behind a clock gate would stop
   # the SRAM's clock whenever that gate is closed.
-  attach_sram_clocks $detached $free_branch_nets
+  attach_sram_clocks $detached $free_branch_nets $columns
+  size_gates
 
   # Balance
   # Branches that the structure leaves early get a chain of small buffers ahead of them, sized from
@@ -475,6 +683,12 @@ proc build_clock_tree {} {
       incr padded
     }
     puts [format "clock balance: round %d, latest branch %.1f ps, %d branches padded" $round $latest $padded]
+    if {$round == 0} {
+      foreach entry [lrange [lsort -real -decreasing -index 1 $arrivals] 0 7] {
+        lassign $entry net arrival
+        puts [format "clock balance: %.1f ps at %s, above it %s" $arrival [$net getName] [clock_path $net]]
+      }
+    }
   }
 
   # Trunk wiring
