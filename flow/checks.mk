@@ -46,7 +46,7 @@ check-loops:
 
 # Shift through all 16 chains of the final netlist
 check-scan:
-	env DB=$(CHECK_DB) SCAN_CHAINS=$(BUILD)/scan_chains.txt WORK=$(CHECK_WORK)/scan TIMEOUT=$(CHECK_TIMEOUT) \
+	env DB=$(CHECK_DB) SCAN_CHAINS=$(BUILD)/4_scan_chains.txt WORK=$(CHECK_WORK)/scan TIMEOUT=$(CHECK_TIMEOUT) \
 	  scripts/scan_shift.sh
 
 # Unknown outputs after reset: RTL, synthesized netlist, and the netlist written from the final database

@@ -79,8 +79,11 @@ if {$step eq "tree"} {
   read_constraints $::env(SDC)
   port_buffers
 
-  # Tree
+  # Tree, and the scan chains stitched again along its leaves
   build_clock_tree
+  source flow/scan.tcl
+  source flow/restitch.tcl
+  restitch_scan_chains $build/4_scan_chains.txt
   detailed_placement
 
   # Constraints on the built tree

@@ -37,13 +37,13 @@ early: place
 
 ci-flow: synth floorplan place check-floorplan early
 
-CTS_SCRIPTS = flow/common.tcl flow/clock_tree.tcl flow/cts.tcl flow/cts_reports.tcl
+CTS_SCRIPTS = flow/common.tcl flow/clock_tree.tcl flow/scan.tcl flow/restitch.tcl flow/cts.tcl flow/cts_reports.tcl
 
 .PHONY: cts
 
 # Clock tree, SRAM clocks, and setup and hold repair
 cts: place
-	$(STAMP) $(BUILD)/4_1_tree.odb --inputs $(BUILD)/3_place.odb $(FUNC_SDC) $(CTS_SCRIPTS) --env FLOW_HOME -- \
+	$(STAMP) $(BUILD)/4_1_tree.odb $(BUILD)/4_scan_chains.txt --inputs $(BUILD)/3_place.odb $(FUNC_SDC) $(CTS_SCRIPTS) --env FLOW_HOME -- \
 	  env STEP=tree SDC=$(FUNC_SDC) $(OPENROAD) -log $(BUILD)/logs/4_1_tree.log flow/cts.tcl
 	$(STAMP) $(BUILD)/4_2_shift.odb --inputs $(BUILD)/4_1_tree.odb $(SHIFT_SDC) $(CTS_SCRIPTS) --env FLOW_HOME -- \
 	  env STEP=shift SDC=$(SHIFT_SDC) $(OPENROAD) -log $(BUILD)/logs/4_2_shift.log flow/cts.tcl

@@ -2,13 +2,13 @@
 # Scan shift simulation of the stitched netlist through all 16 chains
 #
 # Run from the project's root. NETLIST names the netlist; without it the netlist is written from DB
-# (default build/lce/6_final.odb). SCAN_CHAINS (default build/lce/scan_chains.txt), WORK (default
+# (default build/lce/6_final.odb). SCAN_CHAINS (default build/lce/4_scan_chains.txt, the chains as stitched after the clock tree), WORK (default
 # build/checks/scan) and TIMEOUT in seconds may be set.
 set -uo pipefail
 
 db=${DB:-build/lce/6_final.odb}
 netlist=${NETLIST:-}
-chains=${SCAN_CHAINS:-build/lce/scan_chains.txt}
+chains=${SCAN_CHAINS:-build/lce/4_scan_chains.txt}
 work=${WORK:-build/checks/scan}
 limit=${TIMEOUT:-1800}
 
