@@ -1,22 +1,35 @@
-# ECO stage: the last setup, hold and slew misses, mended on the routed design by threshold swaps alone
+# ECO stage: the last setup, hold and slew misses, mended on the routed design, one corner a session
 #
-# The routed database is extracted with the kit's rules, which gave the same slack as sign-off in
-# the first full pass, and read for SS and FF. Extraction drops the router's patches, so this
-# session writes no database: it lists its swaps in reports/eco_swaps.txt, and flow/eco_apply.tcl
-# applies them to the routed database in a session of its own. Cells of the data path are then swapped from LVT to
-# their SLVT twins. The kit's LVT and SLVT cells have the same size and the same pin shapes (only the
-# threshold layer in the cell differs), so the wiring stays as it is and no net is routed again.
-# The swaps cover:
-#   - every cell on each functional path whose setup slack at SS is under the margin, round after
-#     round until no such path is left or no swap is possible;
-#   - the driver of every pin over its slew limit at SS.
-# Clock gates keep their cells, and a data-path swap that leaves a functional hold path negative at SS
-# or FF is taken back. Hold misses are mended first, by clocking the launching register later: its
-# SLVT leaf buffer, then the branch above it, goes to LVT (below); a miss still left then moves the
-# launching register itself to its RVT twin, whose views flow/rvt.tcl adds. Misses that need a new
-# cell (hold buffers, larger drivers) are reported and left to sign-off.
+# Sign-off times each corner in a session of its own, with that corner's parasitics, and the port
+# budgets of the SDC then follow that corner's clock arrivals (the register nearest the mean arrival
+# is chosen for each corner alone). With two corners in one session, as the ECO first ran, the
+# budgets followed a register chosen for both, and port paths read up to 1.2 ps off sign-off's. So
+# every session here loads one corner, reads the SPEF that the extract step wrote from the routed
+# database with the kit's rules (the same rules and the same figures as sign-off's extraction), and
+# the same SDC as sign-off.
+#
+# STEP selects the session:
+#   extract  extraction of the routed database into reports/eco.spef (no timing)
+#   setup    at CORNER (ss): data-path cells on paths under the setup margin to their SLVT twins,
+#            round after round, and the driver of every pin over its slew limit
+#   hold     at CORNER (ff or ss): swaps of the earlier steps that leave a hold path under the hold
+#            margin are taken back; a miss still left is mended by clocking its launching register
+#            later (its SLVT leaf buffer, then the branch above it, to LVT), then by the launching
+#            register's RVT twin; the endpoints still under the margin are listed for hold buffers
+#   check    at CORNER, in the mode of SDC: worst slack of each clock and check, and the worst paths
+# Each session first applies, in order, the swap lists named in LISTS (reports/eco_*.txt), and
+# writes its own list to OUT. flow/eco_apply.tcl applies the lists to the routed database, since
+# extraction drops the router's patches and no database of these sessions is written.
+# The kit's LVT, SLVT and RVT cells of one function share size and pin shapes, so a swap changes no
+# wire.
 
-set corners {ss ff}
+set step $::env(STEP)
+if {$step ni {extract setup hold check}} {
+  puts "Error: unknown STEP $step"
+  exit 1
+}
+set corners [expr {$step eq "extract" ? "ss" : $::env(CORNER)}]
+set corner [lindex $corners 0]
 source flow/common.tcl
 source flow/rvt.tcl
 source flow/route_reports.tcl
@@ -25,7 +38,10 @@ read_rvt_libraries
 set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
-open_summary $reports/eco_summary.txt
+set spef $reports/eco.spef
+set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : ""}]
+set summary_path [expr {$out eq "" ? "$reports/eco_${step}_summary.txt" : "[file rootname $out]_summary.txt"}]
+open_summary $summary_path
 
 read_db $build/5_route.odb
 read_rvt_views
@@ -33,8 +49,8 @@ read_rvt_views
 # Net names
 # The clock tree gives each of its buffers and that buffer's output net the same name. Read back
 # from SPEF, such a name is not taken for the net, and the clock nets were left without their
-# parasitics: the routing stage's own figures were up to 18 ps off sign-off's for that reason. The
-# nets are renamed first, as the finishing stage does for the netlist.
+# parasitics. The nets are renamed first, as the finishing stage does for the netlist, in every
+# session alike, so that the SPEF's names match.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
@@ -51,14 +67,18 @@ set_parasitics
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
-set parasitics [extracted_parasitics $build/5_eco.spef]
-figure parasitics $parasitics
-if {$parasitics ne "extracted"} {
-  die_with "extraction failed; the ECO works only on extracted parasitics"
+if {$step eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef.part
+  file rename -force $spef.part $spef
+  stage_done eco_extract
+  exit 0
 }
-timing_figures before
-file delete -force $reports/eco_before_paths.txt
-worst_paths $reports/eco_before_paths.txt
+if {![file readable $spef]} {
+  die_with "no extraction in $spef: run the extract step first"
+}
+read_spef $spef
 
 # Instance names: the timer's full names carry brackets, which get_cells reads as a pattern and the
 # database keeps escaped with a backslash.
@@ -69,15 +89,112 @@ proc cell_of {name} {
   get_cells [escaped $name]
 }
 
-# Setup margin in ps, and the bound on rounds
-set setup_margin 2.0
+# Margins in ps (the SDC's unit, and the timer's here). The sessions time each corner as sign-off does; the margins cover what is left
+# between them (stated in the run record, measured by the check step against sign-off's figures).
+set setup_margin 3.0
+set hold_margin 1.5
 set rounds 10
+
+# Earlier lists, in order. A cell that a hold step took back from SLVT is not swapped again.
+set applied {}
+set taken_back {}
+set eco_slvt {}
+set lists [expr {[info exists ::env(LISTS)] ? $::env(LISTS) : ""}]
+foreach path $lists {
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach line $lines {
+    if {[string trim $line] eq "" || [string match #* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)$} $line -> name former cell]} {
+      die_with "cannot read the line '$line' of $path"
+    }
+    set inst [cell_of $name]
+    if {$inst eq ""} {
+      die_with "no instance $name of $path"
+    }
+    if {[get_property $inst ref_name] ne $former} {
+      die_with "$name is [get_property $inst ref_name], not $former as $path says"
+    }
+    replace_cell $inst $cell
+    dict incr applied $path
+    if {[string match *_SL $former] && ![string match *_SL $cell]} {
+      dict set taken_back $name 1
+    }
+    if {[string match *_SL $cell]} {
+      dict set eco_slvt $name 1
+    }
+  }
+}
+foreach path $lists {
+  figure applied_[file tail $path] [expr {[dict exists $applied $path] ? [dict get $applied $path] : 0}]
+}
+
+# This session's swaps: name {former new}
+set swaps {}
+proc swap_to {name cell} {
+  global swaps
+  set inst [cell_of $name]
+  set now [get_property $inst ref_name]
+  if {$now eq $cell} {
+    return 0
+  }
+  if {[dict exists $swaps $name]} {
+    set former [lindex [dict get $swaps $name] 0]
+  } else {
+    set former $now
+  }
+  replace_cell $inst $cell
+  if {$former eq $cell} {
+    dict unset swaps $name
+  } else {
+    dict set swaps $name [list $former $cell]
+  }
+  return 1
+}
+
+proc write_list {path comment} {
+  global swaps
+  set file [open $path.part w]
+  puts $file "# $comment"
+  puts $file "# written by flow/eco.tcl: instance, former cell, new cell"
+  dict for {name pair} $swaps {
+    puts $file "$name [lindex $pair 0] [lindex $pair 1]"
+  }
+  close $file
+  file rename -force $path.part $path
+}
+
+# Slack of each clock and check at this corner
+proc corner_figures {tag} {
+  global corner
+  foreach clock {clk_core clk_cfg} {
+    foreach {kind delay} {setup max hold min} {
+      set worst [find_timing_paths -path_group $clock -path_delay $delay -group_path_count 1]
+      if {[llength $worst] == 0} {
+        die_with "no $kind path found for $clock at $corner"
+      }
+      set wns [get_property [lindex $worst 0] slack]
+      set tns 0.0
+      set count 0
+      foreach path [find_timing_paths -path_group $clock -path_delay $delay -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0] {
+        set tns [expr {$tns + [get_property $path slack]}]
+        incr count
+      }
+      figure ${tag}_${kind}_${clock}_${corner}_ps [format "%.2f %.1f %d" $wns $tns $count]
+    }
+  }
+}
 
 # The SLVT twin of an LVT cell of the data path, or "" where the cell is not to be swapped
 proc slvt_twin {inst} {
+  global taken_back
   set name [get_full_name $inst]
   set cell [get_property $inst ref_name]
-  if {![string match *_ASAP7_75t_L $cell]} {
+  if {![string match *_ASAP7_75t_L $cell] || [dict exists $taken_back $name]} {
     return ""
   }
   if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} $cell] || [string match clk_* $name]} {
@@ -109,252 +226,240 @@ proc path_cells {path_end} {
   return $cells
 }
 
-set swapped {}
-proc swap {name} {
-  global swapped
-  set inst [cell_of $name]
-  set twin [slvt_twin $inst]
-  if {$twin eq "" || [dict exists $swapped $name]} {
-    return 0
-  }
-  dict set swapped $name [get_property $inst ref_name]
-  replace_cell $inst $twin
-  return 1
-}
-
-# Hold, by the launching clock
-# A hold miss left after routing is mended by clocking its launching register a little later: the
-# SLVT leaf buffer ahead of it goes to its LVT twin, which is slower, and in a later round, if the
-# miss is still there, the branch buffer above that leaf. The way is traced from the launching
-# register's clock pin back towards the port through the database. A swap that leaves any hold path
-# worse than before the round is taken back, and setup is mended afterwards by the data-path swaps.
-set hold_rounds 4
-set clock_swaps {}
-proc clock_way {name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst [escaped $name]]
-  set way {}
-  if {$inst eq "NULL"} {
-    return $way
-  }
-  for {set steps 0} {$steps < 40} {incr steps} {
-    set clock_pin ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        set clock_pin $iterm
-        break
-      }
-    }
-    if {$clock_pin eq ""} {
-      break
-    }
-    set driver [[$clock_pin getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    lappend way [$inst getName]
-  }
-  return $way
-}
-proc hold_misses {} {
-  set misses {}
-  foreach corner {ss ff} {
-    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 10000 \
-      -endpoint_path_count 1 -slack_max 0] {
-      lappend misses [list [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]] \
-        [get_full_name [get_property $path_end endpoint]] $corner [get_property $path_end slack]]
-    }
-  }
-  return $misses
+proc hold_ends {margin} {
+  find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin
 }
 proc worst_hold {} {
-  set worst 0.0
-  foreach corner {ss ff} {
-    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1] {
-      set worst [expr {min($worst, [get_property $path_end slack])}]
-    }
+  set worst 1e6
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
   }
   return $worst
 }
-set misses [hold_misses]
-figure hold_misses_before [llength $misses]
-for {set round 0} {$round < $hold_rounds && [llength $misses] > 0} {incr round} {
-  set before [worst_hold]
-  set chosen {}
-  foreach miss $misses {
-    foreach db_name [clock_way [lindex $miss 0]] {
-      set name [string map {\\ ""} $db_name]
-      if {![string match clk_leaf_* $name] && ![string match clk_branch_* $name]} {
+
+corner_figures before
+
+if {$step eq "setup"} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max $setup_margin]
+    if {[llength $ends] == 0} {
+      break
+    }
+    set count 0
+    foreach path_end $ends {
+      foreach name [path_cells $path_end] {
+        set twin [slvt_twin [cell_of $name]]
+        if {$twin ne ""} {
+          incr count [swap_to $name $twin]
+        }
+      }
+    }
+    puts [format "eco setup round %d: %d paths under %.1f ps, %d cells swapped" $round [llength $ends] \
+      $setup_margin $count]
+    if {$count == 0} {
+      break
+    }
+  }
+
+  # Slew
+  # The report's violators are read line by line; a line that names a violation but cannot be read
+  # stops the stage.
+  proc slew_violators {} {
+    tee -variable text {report_check_types -max_slew -violators}
+    set pins {}
+    foreach line [split $text "\n"] {
+      if {![string match *VIOLATED* $line]} {
         continue
       }
-      set cell [get_property [cell_of $name] ref_name]
-      if {[string match *_SL $cell]} {
-        dict set chosen $name $cell
-        break
+      if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin]} {
+        die_with "cannot read the slew report line '$line'"
+      }
+      lappend pins $pin
+    }
+    return $pins
+  }
+  set slew_before [slew_violators]
+  figure slew_violations_before [llength $slew_before]
+  set count 0
+  foreach pin_name $slew_before {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set twin [slvt_twin $inst]
+      if {$twin ne ""} {
+        incr count [swap_to [get_full_name $inst] $twin]
       }
     }
   }
-  dict for {name cell} $chosen {
-    replace_cell [cell_of $name] [string range $cell 0 end-2]L
-  }
-  set after [worst_hold]
-  if {[dict size $chosen] == 0 || $after < $before} {
-    dict for {name cell} $chosen {
-      replace_cell [cell_of $name] $cell
-    }
-    puts [format "eco hold round %d: %d misses, %d clock buffers tried, worst %.1f -> %.1f ps, taken back" \
-      $round [llength $misses] [dict size $chosen] $before $after]
-    break
-  }
-  set clock_swaps [dict merge $clock_swaps $chosen]
-  set misses [hold_misses]
-  puts [format "eco hold round %d: %d clock buffers to LVT, worst %.1f -> %.1f ps, %d misses left" \
-    $round [dict size $chosen] $before $after [llength $misses]]
+  puts "eco slew: $count drivers swapped"
+  figure slew_violations_after [llength [slew_violators]]
+  figure swaps [dict size $swaps]
+  corner_figures after
+  write_list $out "setup and slew at $corner"
+  stage_done eco_setup
+  exit 0
 }
-figure eco_clock_swaps [dict size $clock_swaps]
 
-# Hold, by the launching register
-# A miss that the clock swaps leave is mended by moving its launching register to its RVT twin,
-# which has the same size and pin shapes and a clock-to-output some 10 ps longer at FF. A scan input
-# wired straight from the register before it in the chain has no cell of its own on the path, so
-# this is the only swap that reaches it. The swap stands only where the worst hold slack does not
-# fall and every setup path from or to the register keeps the margin at SS.
-proc register_setup {name} {
-  set worst 1e9
-  set pins 0
-  foreach pin [get_pins [escaped $name]/*] {
-    if {[string match */CLK [get_full_name $pin]]} {
-      continue
-    }
-    incr pins
-    set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack]} {
-      set worst [expr {min($worst, $slack)}]
-    }
-  }
-  if {$pins == 0} {
-    die_with "no data pins found on $name"
-  }
-  return $worst
-}
-set register_swaps {}
-foreach miss [hold_misses] {
-  set name [lindex $miss 0]
-  if {[dict exists $register_swaps $name]} {
-    continue
-  }
-  set inst [cell_of $name]
-  set cell [get_property $inst ref_name]
-  if {![regexp {^(SDFH|DFFH)\S*_ASAP7_75t_L$} $cell]} {
-    continue
-  }
-  set twin [string range $cell 0 end-1]R
-  if {[llength [get_lib_cells -quiet */$twin]] == 0} {
-    die_with "no RVT twin $twin of the launching register $name"
-  }
-  set before [worst_hold]
-  replace_cell $inst $twin
-  set after [worst_hold]
-  set setup [register_setup $name]
-  if {$after < $before || $setup < $setup_margin} {
-    replace_cell [cell_of $name] $cell
-    puts [format "eco hold: %s to RVT taken back (worst hold %.1f -> %.1f ps, setup %.1f ps)" \
-      $name $before $after $setup]
-    continue
-  }
-  dict set register_swaps $name $cell
-  puts [format "eco hold: %s to RVT, worst hold %.1f -> %.1f ps, its worst setup %.1f ps" \
-    $name $before $after $setup]
-}
-figure eco_register_swaps [dict size $register_swaps]
-
-# Setup
-for {set round 0} {$round < $rounds} {incr round} {
-  set ends [find_timing_paths -path_delay max -corner ss -group_path_count 10000 -endpoint_path_count 1 \
-    -slack_max $setup_margin]
-  if {[llength $ends] == 0} {
-    break
-  }
-  set count 0
-  foreach path_end $ends {
+if {$step eq "hold"} {
+  # Earlier SLVT swaps of the ECO on hold paths under the margin go back to LVT.
+  set reverted 0
+  foreach path_end [hold_ends $hold_margin] {
     foreach name [path_cells $path_end] {
-      incr count [swap $name]
-    }
-  }
-  puts [format "eco setup round %d: %d paths under %.1f ps, %d cells swapped" $round [llength $ends] \
-    $setup_margin $count]
-  if {$count == 0} {
-    break
-  }
-}
-
-# Slew
-# The report's violators are read line by line; a line that names a violation but cannot be read
-# stops the stage.
-proc slew_violators {} {
-  tee -variable text {report_check_types -max_slew -violators -corner ss}
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {![string match *VIOLATED* $line]} {
-      continue
-    }
-    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin]} {
-      die_with "cannot read the slew report line '$line'"
-    }
-    lappend pins $pin
-  }
-  return $pins
-}
-set slew_before [slew_violators]
-figure slew_violations_before [llength $slew_before]
-set count 0
-foreach pin_name $slew_before {
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} {
-    continue
-  }
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    incr count [swap [get_full_name [get_cells -of_objects $driver]]]
-  }
-}
-puts "eco slew: $count drivers swapped"
-
-# Hold
-# Any swapped cell on a functional hold path that is now negative at SS or FF goes back to LVT.
-set reverted 0
-foreach corner {ss ff} {
-  foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 10000 \
-    -endpoint_path_count 1 -slack_max 0] {
-    foreach name [path_cells $path_end] {
-      if {[dict exists $swapped $name]} {
-        replace_cell [cell_of $name] [dict get $swapped $name]
-        dict unset swapped $name
+      set inst [cell_of $name]
+      set cell [get_property $inst ref_name]
+      if {[dict exists $eco_slvt $name] && [string match *_ASAP7_75t_SL $cell]} {
+        swap_to $name [string range $cell 0 end-2]L
+        dict set taken_back $name 1
         incr reverted
       }
     }
   }
-}
+  figure reverted_for_hold $reverted
 
-# Record
-# The swaps go to a file that flow/eco_apply.tcl applies to the routed database in a session of its
-# own, since this session's database has lost the router's patches to extraction and is not written.
-set file [open $reports/eco_swaps.txt.part w]
-puts $file "# Cells swapped by the ECO stage (flow/eco.tcl), applied by flow/eco_apply.tcl: instance, former cell,"
-puts $file "# new cell (data cells and drivers to SLVT, clock buffers to LVT, registers to RVT)"
-foreach swaps [list $swapped $clock_swaps $register_swaps] {
-  dict for {name cell} $swaps {
-    puts $file "$name $cell [get_property [cell_of $name] ref_name]"
+  # Launching clock later: the way back from the launching register's clock pin through the database
+  proc clock_way {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst [escaped $name]]
+    set way {}
+    if {$inst eq "NULL"} {
+      return $way
+    }
+    for {set steps 0} {$steps < 40} {incr steps} {
+      set clock_pin ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock_pin $iterm
+          break
+        }
+      }
+      if {$clock_pin eq ""} {
+        break
+      }
+      set driver [[$clock_pin getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      lappend way [$inst getName]
+    }
+    return $way
   }
-}
-close $file
-file rename -force $reports/eco_swaps.txt.part $reports/eco_swaps.txt
-figure eco_vt_swaps [dict size $swapped]
-figure eco_reverted_for_hold $reverted
-figure slew_violations_after [llength [slew_violators]]
-timing_figures after
-file delete -force $reports/eco_worst_paths.txt
-worst_paths $reports/eco_worst_paths.txt
-cell_figures
+  proc hold_misses {margin} {
+    set misses {}
+    foreach path_end [hold_ends $margin] {
+      lappend misses [list [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]] \
+        [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+    }
+    return $misses
+  }
+  set misses [hold_misses $hold_margin]
+  figure hold_misses_before [llength $misses]
+  for {set round 0} {$round < 4 && [llength $misses] > 0} {incr round} {
+    set before [worst_hold]
+    set chosen {}
+    foreach miss $misses {
+      foreach db_name [clock_way [lindex $miss 0]] {
+        set name [string map {\\ ""} $db_name]
+        if {![string match clk_leaf_* $name] && ![string match clk_branch_* $name]} {
+          continue
+        }
+        set cell [get_property [cell_of $name] ref_name]
+        if {[string match *_SL $cell]} {
+          dict set chosen $name $cell
+          break
+        }
+      }
+    }
+    dict for {name cell} $chosen {
+      swap_to $name [string range $cell 0 end-2]L
+    }
+    set after [worst_hold]
+    if {[dict size $chosen] == 0 || $after < $before} {
+      dict for {name cell} $chosen {
+        swap_to $name $cell
+      }
+      puts [format "eco hold round %d: %d misses, %d clock buffers tried, worst %.1f -> %.1f ps, taken back" \
+        $round [llength $misses] [dict size $chosen] $before $after]
+      break
+    }
+    set misses [hold_misses $hold_margin]
+    puts [format "eco hold round %d: %d clock buffers to LVT, worst %.1f -> %.1f ps, %d misses left" \
+      $round [dict size $chosen] $before $after [llength $misses]]
+  }
 
-stage_done eco
+  # Launching register to RVT, where its own setup paths keep the margin (read from the pins'
+  # setup slack at this corner; at FF that bound is loose, and the setup step after this one
+  # checks SS again).
+  proc register_setup {name} {
+    set worst 1e9
+    set pins 0
+    foreach pin [get_pins [escaped $name]/*] {
+      if {[string match */CLK [get_full_name $pin]]} {
+        continue
+      }
+      incr pins
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack]} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+    if {$pins == 0} {
+      die_with "no data pins found on $name"
+    }
+    return $worst
+  }
+  set register_swaps 0
+  foreach miss [hold_misses $hold_margin] {
+    set name [lindex $miss 0]
+    set inst [cell_of $name]
+    set cell [get_property $inst ref_name]
+    if {![regexp {^(SDFH|DFFH)\S*_ASAP7_75t_L$} $cell]} {
+      continue
+    }
+    set twin [string range $cell 0 end-1]R
+    if {[llength [get_lib_cells -quiet */$twin]] == 0} {
+      die_with "no RVT twin $twin of the launching register $name"
+    }
+    set before [worst_hold]
+    swap_to $name $twin
+    set after [worst_hold]
+    set setup [register_setup $name]
+    if {$after < $before || $setup < 50.0} {
+      swap_to $name $cell
+      continue
+    }
+    incr register_swaps
+  }
+  figure register_swaps $register_swaps
+
+  # Endpoints still under the margin, for hold buffers on the routed database (flow/eco_buffers.tcl)
+  set file [open [file rootname $out]_ends.txt.part w]
+  puts $file "# hold endpoints under the margin of $hold_margin ps at $corner after the swaps, written by flow/eco.tcl:"
+  puts $file "# endpoint pin, slack in ps"
+  set ends 0
+  foreach miss [hold_misses $hold_margin] {
+    puts $file [format "%s %.2f" [lindex $miss 1] [lindex $miss 2]]
+    incr ends
+  }
+  close $file
+  file rename -force [file rootname $out]_ends.txt.part [file rootname $out]_ends.txt
+  figure hold_ends_left $ends
+  figure swaps [dict size $swaps]
+  corner_figures after
+  write_list $out "hold at $corner"
+  stage_done eco_hold
+  exit 0
+}
+
+# check
+set file $reports/eco_check_${corner}_[file rootname [file tail $::env(SDC)]]_paths.txt
+file delete -force $file
+foreach delay {max min} {
+  tee -append -file $file [list report_checks -path_delay $delay -group_path_count 3 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1]
+}
+stage_done eco_check

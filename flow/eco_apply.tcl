@@ -1,10 +1,11 @@
-# ECO stage, second session: the swaps that flow/eco.tcl chose, applied to the routed database
+# ECO stage: the swaps that the sessions of flow/eco.tcl chose, applied to the routed database
 #
 # flow/eco.tcl chooses its swaps on the extracted design, and extraction drops the detailed router's
 # patches (the small pieces of metal that mend enclosure, corner spacing and minimum area), so the
 # database of that session must not be written. This session reads the routed database as the
 # router wrote it, swaps each listed instance to its new cell (the kit's flavours of a cell share
-# size and pin shapes, so no wire changes) and writes the ECO's database. A line that cannot be read,
+# size and pin shapes, so no wire changes), list after list in the order of LISTS, and writes the
+swapped database for flow/eco_buffers.tcl. A line that cannot be read,
 # an instance that is not found or whose cell is not the listed former one, or a cell that is not
 # in the database, stops the stage.
 
@@ -15,41 +16,41 @@ source flow/rvt.tcl
 read_rvt_libraries
 
 set build $::env(BUILD)
-set swaps_file $build/reports/eco_swaps.txt
-
 read_db $build/5_route.odb
 read_rvt_views
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-set file [open $swaps_file]
-set lines [split [read $file] "\n"]
-close $file
 set count 0
-foreach line $lines {
-  if {[string trim $line] eq "" || [string match #* $line]} {
-    continue
+foreach swaps_file $::env(LISTS) {
+  set file [open $swaps_file]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach line $lines {
+    if {[string trim $line] eq "" || [string match #* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)$} $line -> name former cell]} {
+      die_with "cannot read the line '$line' of $swaps_file"
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      die_with "no instance $name in the routed database"
+    }
+    set now [[$inst getMaster] getName]
+    if {$now ne $former} {
+      die_with "$name is $now in the routed database, not $former"
+    }
+    set master [$db findMaster $cell]
+    if {$master eq "NULL"} {
+      die_with "no cell $cell for $name"
+    }
+    $inst swapMaster $master
+    incr count
   }
-  if {![regexp {^(\S+)\s+(\S+)\s+(\S+)$} $line -> name former cell]} {
-    die_with "cannot read the line '$line' of $swaps_file"
-  }
-  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-  if {$inst eq "NULL"} {
-    die_with "no instance $name in the routed database"
-  }
-  set now [[$inst getMaster] getName]
-  if {$now ne $former} {
-    die_with "$name is $now in the routed database, not $former"
-  }
-  set master [$db findMaster $cell]
-  if {$master eq "NULL"} {
-    die_with "no cell $cell for $name"
-  }
-  $inst swapMaster $master
-  incr count
+  puts "eco: swaps applied from $swaps_file, $count in all"
 }
-puts "eco: $count swaps applied from $swaps_file"
 
 # Written as the router left it, without extraction
-write_db $build/5_eco.odb
+write_db $build/5_eco_swapped.odb
 stage_done eco_apply

@@ -54,9 +54,10 @@ ROUTE_SCRIPTS = flow/common.tcl flow/route.tcl flow/route_reports.tcl
 ECO_SCRIPTS = flow/common.tcl flow/rvt.tcl flow/eco.tcl flow/route_reports.tcl
 FINISH_SCRIPTS = flow/common.tcl flow/rvt.tcl flow/finish.tcl flow/route_reports.tcl
 
-# Detailed routing gives the same result again only on the same thread count, so both routing
-# stages run on six threads, whatever THREADS is.
-ROUTE_OPENROAD = openroad -threads 6 -no_init -no_splash -exit
+# Detailed routing gives the same result again only on the same thread count, so the routing stage
+# and the stages after it run on a fixed count, whatever THREADS is: twelve, since routing runs alone
+# (it took 122 to 143 minutes on six threads).
+ROUTE_OPENROAD = openroad -threads 12 -no_init -no_splash -exit
 
 .PHONY: route eco finish
 
@@ -66,14 +67,57 @@ route: cts
 	  --env FLOW_HOME -- \
 	  env SDC=$(FUNC_SDC) $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_route.log flow/route.tcl
 
-# Setup, hold and slew repair by threshold swaps on the routed design's extraction (no net is routed again)
+# ECO: one corner a session, as sign-off times them (flow/eco.tcl). The routed database is extracted
+# once; then setup at SS, hold at FF and SS, setup at SS again, hold at FF again and hold at FF in
+# the shift mode, each session
+# applying the lists before it; flow/eco_apply.tcl applies them all to the routed database, and
+# flow/eco_buffers.tcl puts hold buffers before the endpoints that the last hold sessions still list.
+# Last, each corner and mode is timed as sign-off will, side by side (reports/eco_*_check_summary.txt).
+ECO_RUN = $(ROUTE_OPENROAD) -log
+ECO_LIST_1 = $(BUILD)/reports/eco_1_setup_ss.txt
+ECO_LIST_2 = $(BUILD)/reports/eco_2_hold_ff.txt
+ECO_LIST_3 = $(BUILD)/reports/eco_3_hold_ss.txt
+ECO_LIST_4 = $(BUILD)/reports/eco_4_setup_ss.txt
+ECO_LIST_5 = $(BUILD)/reports/eco_5_hold_ff.txt
+ECO_LIST_6 = $(BUILD)/reports/eco_6_hold_ff_shift.txt
+ECO_LISTS = $(ECO_LIST_1) $(ECO_LIST_2) $(ECO_LIST_3) $(ECO_LIST_4) $(ECO_LIST_5) $(ECO_LIST_6)
+ECO_ENDS = $(BUILD)/reports/eco_3_hold_ss_ends.txt $(BUILD)/reports/eco_5_hold_ff_ends.txt \
+  $(BUILD)/reports/eco_6_hold_ff_shift_ends.txt
+ECO_MODES = func shift
+
 eco: route
-	$(STAMP) $(BUILD)/reports/eco_swaps.txt --inputs $(BUILD)/5_route.odb $(FUNC_SDC) $(ECO_SCRIPTS) \
-	  --env FLOW_HOME -- \
-	  env SDC=$(FUNC_SDC) $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_eco.log flow/eco.tcl
-	$(STAMP) $(BUILD)/5_eco.odb --inputs $(BUILD)/5_route.odb $(BUILD)/reports/eco_swaps.txt flow/common.tcl \
+	$(STAMP) $(BUILD)/reports/eco.spef --inputs $(BUILD)/5_route.odb $(FUNC_SDC) $(ECO_SCRIPTS) --env FLOW_HOME -- \
+	  env STEP=extract SDC=$(FUNC_SDC) $(ECO_RUN) $(BUILD)/logs/5_eco_0_extract.log flow/eco.tcl
+	$(STAMP) $(ECO_LIST_1) --inputs $(BUILD)/5_route.odb $(BUILD)/reports/eco.spef $(FUNC_SDC) $(ECO_SCRIPTS) --env FLOW_HOME -- \
+	  env STEP=setup CORNER=ss SDC=$(FUNC_SDC) OUT=$(ECO_LIST_1) LISTS= \
+	  $(ECO_RUN) $(BUILD)/logs/5_eco_1_setup_ss.log flow/eco.tcl
+	$(STAMP) $(ECO_LIST_2) --inputs $(BUILD)/5_route.odb $(BUILD)/reports/eco.spef $(ECO_LIST_1) $(FUNC_SDC) $(ECO_SCRIPTS) --env FLOW_HOME -- \
+	  env STEP=hold CORNER=ff SDC=$(FUNC_SDC) OUT=$(ECO_LIST_2) LISTS="$(ECO_LIST_1)" \
+	  $(ECO_RUN) $(BUILD)/logs/5_eco_2_hold_ff.log flow/eco.tcl
+	$(STAMP) $(ECO_LIST_3) $(BUILD)/reports/eco_3_hold_ss_ends.txt --inputs $(BUILD)/5_route.odb $(BUILD)/reports/eco.spef $(ECO_LIST_1) $(ECO_LIST_2) $(FUNC_SDC) $(ECO_SCRIPTS) --env FLOW_HOME -- \
+	  env STEP=hold CORNER=ss SDC=$(FUNC_SDC) OUT=$(ECO_LIST_3) LISTS="$(ECO_LIST_1) $(ECO_LIST_2)" \
+	  $(ECO_RUN) $(BUILD)/logs/5_eco_3_hold_ss.log flow/eco.tcl
+	$(STAMP) $(ECO_LIST_4) --inputs $(BUILD)/5_route.odb $(BUILD)/reports/eco.spef $(ECO_LIST_1) $(ECO_LIST_2) $(ECO_LIST_3) $(FUNC_SDC) $(ECO_SCRIPTS) --env FLOW_HOME -- \
+	  env STEP=setup CORNER=ss SDC=$(FUNC_SDC) OUT=$(ECO_LIST_4) LISTS="$(ECO_LIST_1) $(ECO_LIST_2) $(ECO_LIST_3)" \
+	  $(ECO_RUN) $(BUILD)/logs/5_eco_4_setup_ss.log flow/eco.tcl
+	$(STAMP) $(ECO_LIST_5) $(BUILD)/reports/eco_5_hold_ff_ends.txt --inputs $(BUILD)/5_route.odb $(BUILD)/reports/eco.spef $(ECO_LIST_1) $(ECO_LIST_2) $(ECO_LIST_3) $(ECO_LIST_4) $(FUNC_SDC) $(ECO_SCRIPTS) --env FLOW_HOME -- \
+	  env STEP=hold CORNER=ff SDC=$(FUNC_SDC) OUT=$(ECO_LIST_5) \
+	  LISTS="$(ECO_LIST_1) $(ECO_LIST_2) $(ECO_LIST_3) $(ECO_LIST_4)" \
+	  $(ECO_RUN) $(BUILD)/logs/5_eco_5_hold_ff.log flow/eco.tcl
+	$(STAMP) $(ECO_LIST_6) $(BUILD)/reports/eco_6_hold_ff_shift_ends.txt --inputs $(BUILD)/5_route.odb \
+	  $(BUILD)/reports/eco.spef $(ECO_LIST_1) $(ECO_LIST_2) $(ECO_LIST_3) $(ECO_LIST_4) $(ECO_LIST_5) $(SHIFT_SDC) \
+	  $(ECO_SCRIPTS) --env FLOW_HOME -- \
+	  env STEP=hold CORNER=ff SDC=$(SHIFT_SDC) OUT=$(ECO_LIST_6) \
+	  LISTS="$(ECO_LIST_1) $(ECO_LIST_2) $(ECO_LIST_3) $(ECO_LIST_4) $(ECO_LIST_5)" \
+	  $(ECO_RUN) $(BUILD)/logs/5_eco_6_hold_ff_shift.log flow/eco.tcl
+	$(STAMP) $(BUILD)/reports/eco_checks.txt --inputs $(BUILD)/5_route.odb $(BUILD)/reports/eco.spef $(ECO_LISTS) flow/eco_checks.sh $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS) \
+	  --env FLOW_HOME -- flow/eco_checks.sh $(BUILD) "$(ECO_LISTS)"
+	$(STAMP) $(BUILD)/5_eco_swapped.odb --inputs $(BUILD)/5_route.odb $(ECO_LISTS) flow/common.tcl \
 	  flow/rvt.tcl flow/eco_apply.tcl --env FLOW_HOME -- \
-	  $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_eco_apply.log flow/eco_apply.tcl
+	  env LISTS="$(ECO_LISTS)" $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_eco_apply.log flow/eco_apply.tcl
+	$(STAMP) $(BUILD)/5_eco.odb --inputs $(BUILD)/5_eco_swapped.odb $(ECO_ENDS) flow/common.tcl flow/rvt.tcl \
+	  flow/eco_buffers.tcl --env FLOW_HOME -- \
+	  env ENDS="$(ECO_ENDS)" SDC=$(FUNC_SDC) $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_eco_buffers.log flow/eco_buffers.tcl
 
 # Fill, final database and DEF, GDS and the layout picture
 finish: eco
