@@ -23,10 +23,15 @@ global_connect
 read_constraints $::env(SDC)
 
 # Global placement
-# Routability-driven only. The timing-driven mode rebuffers the whole netlist at each of its
-# reweighting passes, which took global placement from 2 to 18 minutes on this block, and the
-# repair below brings setup to within a few picoseconds of zero from the plain placement.
-global_placement -routability_driven -density 0.65
+# Routability- and timing-driven. With routability alone (until commit 433d493), the netlist of
+# commit 7f4db1a was placed with much of lane 3's logic south of lane 2's SRAMs and lane 3's
+# quantizer loop spread over 60 um, and setup at SS missed by 29.2 ps after placement and by 50.8 ps
+# after the clock tree. The timing-driven mode weights the critical nets at each reweighting pass
+# and rebuffers the netlist there, but the repair after it is then short: the stage took 1,157 s
+# against 1,181 s, with setup +2.6 ps after placement (ideal clocks), every quantizer loop and coder
+# path at least 44 ps inside the period, and 81,933 cells against 86,358. The lanes' bottom halves
+# still sit as before (lane 3's partly south of lane 2's SRAMs).
+global_placement -routability_driven -timing_driven -density 0.65
 
 # Reset synchronizers
 # Each synchronized reset reaches its whole unit, or the whole die, in one cycle from one flop, and
