@@ -16,7 +16,7 @@ set leaf_span 30.0
 set pad_buffer BUFx2_ASAP7_75t_L
 set sram_buffer BUFx12_ASAP7_75t_SL
 set pad_delay 20.0
-set balance_window 30.0
+set pad_overshoot 0.3
 set branch_span 40.0
 set copy_distance 40.0
 
@@ -478,7 +478,7 @@ proc column_for {column y} {
 
 proc build_clock_tree {} {
   global trunk_buffer spine_buffer tap_buffer delay_buffer tap_size spread_limit clock_count
-  global pad_buffer pad_delay balance_window gate_distance column_rise sram_buffer
+  global pad_buffer pad_delay pad_overshoot gate_distance column_rise sram_buffer
   set block [ord::get_db_block]
   set clock_count 0
   set detached [detach_sram_clocks]
@@ -660,14 +660,23 @@ proc build_clock_tree {} {
 
   # Balance
   # Branches that the structure leaves early get a chain of small buffers ahead of them, sized from
-  # the slow corner's arrivals, until every branch is within the window of the latest one.
+  # the slow corner's arrivals, towards the latest branch of the first round, which stays the
+  # target in the later rounds. A branch gets a pad wherever that brings it nearer the target,
+  # overshooting by at most pad_overshoot of a pad: the branches then end within about 14 ps below
+  # and 6 ps above the target. (Until run closure-1 a branch got only as many pads as kept it
+  # below the target less half of a 30 ps window, so branches spread over 35 ps, and at the clock
+  # stage a quantizer loop path of lane 3 lost 48 ps of its setup to that spread.)
+  set target ""
   for {set round 0} {$round < 3} {incr round} {
     set arrivals [branch_arrivals $branch_nets]
     set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+    if {$target eq ""} {
+      set target $latest
+    }
     set padded 0
     foreach entry $arrivals {
       lassign $entry net arrival
-      set stages [expr {int(($latest - $balance_window / 2 - $arrival) / $pad_delay)}]
+      set stages [expr {int(floor(($target - $arrival) / $pad_delay + $pad_overshoot))}]
       if {$stages < 1} {
         continue
       }
@@ -682,7 +691,8 @@ proc build_clock_tree {} {
       $input connect $source
       incr padded
     }
-    puts [format "clock balance: round %d, latest branch %.1f ps, %d branches padded" $round $latest $padded]
+    puts [format "clock balance: round %d, target %.1f ps, latest branch %.1f ps, %d branches padded" $round \
+      $target $latest $padded]
     if {$round == 0} {
       foreach entry [lrange [lsort -real -decreasing -index 1 $arrivals] 0 7] {
         lassign $entry net arrival
