@@ -5,7 +5,7 @@
 # database of that session must not be written. This session reads the routed database as the
 # router wrote it, swaps each listed instance to its new cell (the kit's flavours of a cell share
 # size and pin shapes, so no wire changes), list after list in the order of LISTS, and writes the
-swapped database for flow/eco_buffers.tcl. A line that cannot be read,
+# swapped database for flow/eco_buffers.tcl. A line that cannot be read,
 # an instance that is not found or whose cell is not the listed former one, or a cell that is not
 # in the database, stops the stage.
 
