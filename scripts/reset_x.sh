@@ -9,7 +9,7 @@ set -uo pipefail
 mode=${1:-}
 limit=${TIMEOUT:-900}
 work=${WORK:-build/checks/reset_x/$mode}
-models="sim/fakeram_256x64.sv sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_L.sv"
+models="sim/fakeram_256x64.sv sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_L.sv sim/ICGx2_4_ASAP7_75t_L.sv"
 
 fail() {
   echo "FAIL: $*"

@@ -56,7 +56,7 @@ awk '
 
 # Simulation
 timeout "$limit" iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb tests/scan/scan_shift_tb.sv "$netlist" \
-  "$work/cells.v" "$work/physical_cells.v" sim/ICGx1_ASAP7_75t_L.sv sim/fakeram_256x64.sv sim/fakeram_256x128.sv \
+  "$work/cells.v" "$work/physical_cells.v" sim/ICGx1_ASAP7_75t_L.sv sim/ICGx2_4_ASAP7_75t_L.sv sim/fakeram_256x64.sv sim/fakeram_256x128.sv \
   > "$work/compile.log" 2>&1 || { cat "$work/compile.log"; fail "compilation failed"; }
 timeout "$limit" vvp -n "$work/scan_shift.vvp" +chains="$work/chain_lengths.hex" > "$work/scan_shift.log" 2>&1
 status=$?
