@@ -240,6 +240,88 @@ proc worst_hold {} {
 corner_figures before
 
 if {$step eq "setup"} {
+  # Clock insertion
+  # The specification bounds clk_core's insertion delay (350 ps at SS, read as the own clock check
+  # reads it: the latest rising arrival at a register's clock pin, with the SDC's derates). Balance
+  # pads that legalization spread apart can leave a branch later than the tree stage estimated; in
+  # run closure-1 one branch of three pads set the insertion at 350.7 ps. Registers later than the
+  # aim get a faster clock: the first LVT pad above each goes to its SLVT twin, in rounds. The hold
+  # steps after this one take back nothing of it, but mend what it costs.
+  set insertion_aim 344.0
+  proc latest_clock {pin} {
+    set latency ""
+    foreach vertex [sta::Pin_vertices $pin] {
+      if {$vertex eq "NULL"} {
+        continue
+      }
+      set paths [$vertex path_iterator rise max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ \S+ \^max clk_core \^ \(clock prop\)} [$path tag]]} {
+          set latency [expr {[$path arrival] * 1e12}]
+        }
+      }
+      $paths finish
+    }
+    return $latency
+  }
+  proc late_registers {aim} {
+    set late {}
+    sta::find_timing_cmd 1
+    foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins -edge_triggered] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set latency [latest_clock $pin]
+      if {$latency ne "" && $latency > $aim} {
+        lappend late [list $inst $latency]
+      }
+    }
+    return $late
+  }
+  set pad_swaps 0
+  for {set round 0} {$round < 4} {incr round} {
+    set late [late_registers $insertion_aim]
+    set chosen {}
+    foreach entry $late {
+      set inst [lindex $entry 0]
+      for {set steps 0} {$steps < 30} {incr steps} {
+        set clock_pin ""
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set clock_pin $iterm
+            break
+          }
+        }
+        if {$clock_pin eq ""} {
+          break
+        }
+        set driver [[$clock_pin getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set inst [$driver getInst]
+        set cell [[$inst getMaster] getName]
+        if {[string match clk_pad_* [$inst getName]] && [string match *_ASAP7_75t_L $cell]} {
+          dict set chosen [$inst getName] $cell
+          break
+        }
+      }
+    }
+    puts [format "eco insertion round %d: %d registers over %.1f ps, %d pads to SLVT" $round [llength $late] \
+      $insertion_aim [dict size $chosen]]
+    if {[dict size $chosen] == 0} {
+      break
+    }
+    dict for {name cell} $chosen {
+      swap_to $name [string range $cell 0 end-1]SL
+      incr pad_swaps
+    }
+  }
+  figure late_registers_left [llength [late_registers $insertion_aim]]
+  figure pad_swaps $pad_swaps
+
   for {set round 0} {$round < $rounds} {incr round} {
     set ends [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
       -slack_max $setup_margin]
