@@ -75,3 +75,58 @@ The last column names the bench run (``+test=...`` of the top-level testbench) o
      - medium
      - The configuration logic's reset is held for four clk_core cycles (two clk_cfg edges) after the divider restarts, and the port stays closed until then.
      - Bench runs reset_cfg and reset_min (registers at reset values, no false BVALID or RVALID).
+
+Closure findings
+================
+
+Reading the first signed-off design (run full-2b at commit 99a1729) against the specification's
+targets gave six findings. Each is answered by a run record or a test; runs/closure_1.rst gives
+the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - ID
+     - Finding
+     - Fix
+     - Answered by
+   * - C1
+     - clk_core's insertion delay and skew at SS (417.3 ps and 106.2 ps) over the limits: balance
+       pads carried every branch up to targets set by 80 um branches, single registers on a shared
+       gate far from its group, and SRAM clock pins on branch nets; the split buffer cost a stage.
+     - 40 um branches of six leaves, gate copies near far registers with their own scan-enable
+       source, SRAM clocks on buffers of their own, gates sized by load, no split buffer, and
+       balancing to one target (``flow/clock_tree.tcl``).
+     - Run closure-1: clk_core 343.6 ps / 62.3 ps at SS, 268.6 / 41.7 at TT, 230.3 / 36.3 at FF (own clock check with sign-off's parasitics); the first sign-off run read 350.7 ps at SS, mended by the ECO's pad step (commit 15e2e75).
+   * - C2
+     - 12,360 hold buffers, most on scan inputs whose launch and capture sat on different branches,
+       and on SRAM inputs.
+     - Chains stitched again by leaf after the tree (``flow/restitch.tcl``); lane SRAMs clocked from
+       their columns. ``scripts/hold_buffers.tcl`` counts them by class.
+     - Run closure-1: 11,251 to 979 hold buffers at the clock stage on the same placement (scan
+       5,726 to 175, SRAM 1,841 to 0); 1,290 hold buffers and 85,902 cells routed (12,360 and 102,383 in full-2b).
+   * - C3
+     - The ECO timed SS and FF in one session, where port budgets follow a reference register
+       chosen for both corners: a port path read +0.2 ps where sign-off found -0.97 ps. It also had
+       no way to add a hold buffer.
+     - One corner a session with one extraction's SPEF (``flow/eco.tcl``), checks of each corner
+       and mode (``flow/eco_checks.sh``), hold buffers routed on the routed database
+       (``flow/eco_buffers.tcl``).
+     - Run closure-1: sign-off's worst setup at SS (+4.928 ps) and hold at FF (+1.619 ps) equal the ECO's readings; at TT sign-off is within 1.2 ps. The hold-buffer session routed two buffers clean on a copy of the database.
+   * - C4
+     - The rtl check compared 568 registers of the quantizer's shift arrays by random runs only,
+       since synthesis mapped them as memories of another row width.
+     - ``read_slang --no-implicit-memories``; the ``[[retimed]]`` entry removed.
+     - ``signoff run --only rtl`` on the new netlist: 6 of 6 items; run closure-1's whole sign-off.
+   * - C5
+     - Setup +2.2 ps at SS and hold +0.086 ps at FF, with paths through the SRAMs on typical-only
+       views.
+     - Closure with the ECO's margins (3.0 ps setup, 1.5 ps hold), each corner timed as sign-off
+       times it.
+     - Run closure-1: setup +4.9 ps at SS, hold +1.6 ps at FF, +11.7 ps at TT and +23.8 ps at SS in both modes, SIGNOFF PASS; the SRAM paths still rest on typical-only views.
+   * - C6
+     - No uninterrupted ``make signoff`` from an empty build folder had run.
+     - Routing on twelve threads; fewer hold buffers.
+     - Open: closure-1's stage times from the placed design add up to under two hours (routing 1,995 s
+       on twelve threads), but no single uninterrupted run from an empty build folder has ended yet.

@@ -111,3 +111,23 @@ include SRAM timing rest on their typical-only views and are estimates.
      - 0 router violations
      - 13,487
      - full_pass_2b.rst, Trial tree (branches at most 40 um, gate copies for far registers; clk_core SS 349.0 ps / 58.5 ps; one slew violation on the copies' tie net)
+   * - closure-1 (first route)
+     - global route, stopped
+     - 433d493
+     - -132.2 (grt, SS)
+     - -3,838.9
+     - -27.6 (grt, FF)
+     - 0
+     - not reached
+     - not read
+     - closure_1.rst, Placement (routability-driven placement spread lane 3's quantizer loop over 60 um)
+   * - closure-1
+     - whole sign-off twice, SIGNOFF PASS
+     - dcf3b47, 15e2e75
+     - +4.9 (SS)
+     - 0.0
+     - +1.6 (FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 12,555
+     - closure_1.rst (tree, scan order by leaf, timing-driven placement, one-corner ECO; first sign-off run: clk_core 350.7 ps at SS, second: 343.6 ps, every own check passes)
