@@ -128,5 +128,6 @@ the figures.
    * - C6
      - No uninterrupted ``make signoff`` from an empty build folder had run.
      - Routing on twelve threads; fewer hold buffers.
-     - Open: closure-1's stage times from the placed design add up to under two hours (routing 1,995 s
-       on twelve threads), but no single uninterrupted run from an empty build folder has ended yet.
+     - Run closure-1c: ``make THREADS=6 signoff`` on a clean clone at commit 15e2e75, empty build
+       folder and HOME, uninterrupted, 96 minutes, SIGNOFF PASS (27 passed, lock N/A) and every own
+       check passing. The routing stage did not repeat closure-1's result exactly on twelve threads.

@@ -283,3 +283,37 @@ Limits: clk_core 350 ps, clk_cfg 420 ps, skew 80 ps. At SS the insertion delay i
 limit, short of the 10 ps aimed at; the skew is 17.7 ps under. Loop-path slack (runs/closure_1_loop_slack.txt):
 the quantizer loops +130.9 to +163.0 ps at SS, the coder updates +7.2 to +83.6 ps at SS, every loop
 at least +265.2 ps at TT and +394.1 ps at FF; hold on them at least +14.2 ps at FF.
+
+Clean rebuild (run closure-1c)
+==============================
+
+``make THREADS=6 signoff`` on a clean clone of commit 15e2e75, on an empty build folder, with an
+empty HOME and only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, ran uninterrupted from 00:35 to
+02:11 UTC on 24 December 2026: 96 minutes from the empty folder to the last own check (synthesis to
+GDS, the whole sign-off and the own checks). Stage times: floorplan 78 s, placement 1,041 s, clock
+stage 226 s, routing 2,061 s, ECO about 8 minutes, finishing 116 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS lce: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS: die aspect 2.5000 is within 1% of 2.5
+   PASS: SLVT share 2.00% is within 28%
+   PASS: insertion and skew within limits at SS
+   PASS: insertion and skew within limits at TT
+   PASS: insertion and skew within limits at FF
+   PASS: no negative slack on the loop paths
+   PASS: scan shift through all 16 chains
+   PASS: every control output known after reset (rtl)
+   PASS: every control output known after reset (netlist)
+   PASS: every control output known after reset (netlist)
+
+The lock check is N/A there, since no locked copy sits beside the clone. Figures: setup +8.2 ps at
+SS, hold +3.0 ps at FF, power 77.33 mW, 496,050 um of wire; clk_core SS 343.5 / 62.6 ps, TT
+267.5 / 41.1, FF 226.9 / 31.2; clk_cfg SS 321.9 / 21.1.
+
+Synthesis, placement (the DEF byte for byte), the clock stage's reports and the scan chains came
+out the same as closure-1's. The routing stage did not: from the repair at global route on its
+figures differ (TNS at SS -292.3 against -285.0 ps at global route, 496,050 against 496,069 um of
+wire, setup -22.1 against -17.4 ps after detailed route), though both started from identical
+clock-stage databases on twelve threads. Routing on six threads had repeated in earlier runs; on
+twelve it does not, and both results signed off. The README's figures are closure-1's.

@@ -131,3 +131,13 @@ include SRAM timing rest on their typical-only views and are estimates.
      - 0 (sign-off drc and routing)
      - 12,555
      - closure_1.rst (tree, scan order by leaf, timing-driven placement, one-corner ECO; first sign-off run: clk_core 350.7 ps at SS, second: 343.6 ps, every own check passes)
+   * - closure-1c
+     - clean clone, one uninterrupted make signoff, SIGNOFF PASS
+     - 15e2e75
+     - +8.2 (SS)
+     - 0.0
+     - +3.0 (FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 12,555
+     - closure_1.rst, Clean rebuild (96 minutes from an empty build folder; routing did not repeat closure-1's exactly on twelve threads)

@@ -6,7 +6,7 @@ Discovery-LCE is the latent quantizer and range encoder of the camera SoC's lear
 
 The picture is the routed design of run closure-1 (macros dark grey, standard cells coloured by unit, decaps and fill left out, pins red); see runs/closure_1.rst.
 
-**Status: signed off at every target of the specification.** Run closure-1 (commit 15e2e75) gave `SIGNOFF PASS lce: 28 passed` in a whole `make signoff`, with the locked die-area goal in, and every own check of the project passed on its final database with sign-off's parasitics: clk_core's insertion delay and skew at SS are 343.6 ps and 62.3 ps against 350 ps and 80 ps. signoff/pending is empty. Figures through the SRAMs rest on their typical-only views and are estimates. Run closure-1 was built stage by stage, with each stage judged before the next; one uninterrupted `make signoff` from an empty build folder has not yet ended (see Open items).
+**Status: signed off at every target of the specification.** Run closure-1 (commit 15e2e75) gave `SIGNOFF PASS lce: 28 passed` in a whole `make signoff`, with the locked die-area goal in, and every own check of the project passed on its final database with sign-off's parasitics: clk_core's insertion delay and skew at SS are 343.6 ps and 62.3 ps against 350 ps and 80 ps. signoff/pending is empty. Figures through the SRAMs rest on their typical-only views and are estimates. Run closure-1 was built stage by stage, each stage judged before the next; then one uninterrupted `make THREADS=6 signoff` on a clean clone at commit 15e2e75, from an empty build folder with an empty HOME, rebuilt the block and ended in 96 minutes with `SIGNOFF PASS lce: 27 passed` (the lock check is N/A there, since no locked copy sits beside the clone) and every own check passing (run closure-1c).
 
 ## Targets and results
 
@@ -60,7 +60,7 @@ This runs Verilator lint, the unit benches, the reference model's tests, the for
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco` (the ECO on the routed database: threshold swaps one corner a session, then hold buffers where swaps leave a miss), `make finish` (fill, final database and GDS), `make function`, `make vectors` (regenerates tests/cases from the model), `make own-checks` (the project's own sign-off scripts on the final database) and `make signoff`. A stage reruns when the content of its inputs or its command changes (flow/stamp.py keeps a hash beside each output), so `build/` can be kept between runs. OpenROAD runs on four threads before routing and twelve from routing on (six until run full-2b), whatever THREADS is, because results repeat only at the same count.
 
-`make signoff` rebuilds the block to GDS, runs `signoff run signoff/lce.toml` whole with `--record` (runs/signoff.csv), and then the project's own checks (`make own-checks`) on the final database with sign-off's parasitics. It runs outside CI. The routing stage took 1,995 s on twelve threads in run closure-1 (143 minutes on six in run full-2); closure-1's stage times from the placed design to the last own check add up to under two hours. It exits non-zero while any own check misses. From a clean clone with an empty HOME, `make signoff` was started on an empty build folder at commit 699c921 and, with that folder kept, run again at commit bbccc2a, which rebuilt the ECO and finishing stages and gave `SIGNOFF PASS lce: 27 passed` (the lock check is N/A there, since no locked copy sits beside the clone) and the same own-check results as run full-2b.
+`make signoff` rebuilds the block to GDS, runs `signoff run signoff/lce.toml` whole with `--record` (runs/signoff.csv), and then the project's own checks (`make own-checks`) on the final database with sign-off's parasitics. It runs outside CI. The routing stage took 1,995 s on twelve threads in run closure-1 (143 minutes on six in run full-2); closure-1's stage times from the placed design to the last own check add up to under two hours. It exits non-zero while any own check misses. From a clean clone with an empty HOME, `make THREADS=6 signoff` on an empty build folder at commit 15e2e75 ran uninterrupted in 96 minutes to `SIGNOFF PASS lce: 27 passed` (the lock check is N/A there, since no locked copy sits beside the clone) with every own check passing (run closure-1c in runs/closure_1.rst).
 
 ## RTL freeze
 
@@ -78,5 +78,5 @@ signoff/pending is empty: in run closure-1 the sign-off command and every own ch
 - Hold at FF passes by 1.6 ps; sign-off's figures equal the ECO's to 0.01 ps at SS and FF and lie within 1.2 ps at TT (runs/closure_1.rst).
 - Hold buffers on the routed database (flow/eco_buffers.tcl) were run only on a copy with two endpoints listed by hand; run closure-1 left none to buffer. Detailed route then goes over the whole block (1,621 s on four threads).
 - Lanes 2 and 3 sit partly south of each other's SRAMs in the placement; the timing-driven placement closes timing with it, but a placement that keeps each lane under its SRAMs was not found (regions for the lanes' registers were taken as fences by the placer).
-- One uninterrupted `make signoff` from an empty build folder at one commit has not yet been run to its end.
+- The routing stage did not repeat exactly on twelve threads: run closure-1c's routing differed from closure-1's from the repair at global route on (496,050 against 496,069 um of wire) though both started from identical clock-stage databases. Both signed off; the six-thread count had repeated.
 - Earlier items still stand: mutant survivors judged by reasoning only; the specification's gap on words between the output FIFO and m_axis; the design's flow.sdc names the shift SDC.
