@@ -58,7 +58,7 @@ make ci
 
 This runs Verilator lint, the unit benches, the reference model's tests, the formal proof, and then side by side the function checks of the sign-off command (`signoff run signoff/lce.toml --only lock,design,bench,coverage,mutants`) and the flow through placement (synthesis, floorplan, scan, placement, `scripts/check_floorplan.tcl`, and `signoff run signoff/lce.toml --early` on the placed database). `.ci/run` calls it on a clean checkout. It took about 18 minutes on a clean checkout. Since the RTL freeze the coverage check is part of it.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco` (the ECO on the routed database: threshold swaps one corner a session, then hold buffers where swaps leave a miss), `make finish` (fill, final database and GDS), `make function`, `make vectors` (regenerates tests/cases from the model), `make own-checks` (the project's own sign-off scripts on the final database) and `make signoff`. A stage reruns when the content of its inputs or its command changes (flow/stamp.py keeps a hash beside each output), so `build/` can be kept between runs. OpenROAD runs on four threads before routing and twelve from routing on (six until run full-2b), whatever THREADS is, because results repeat only at the same count.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco` (the ECO on the routed database: threshold swaps one corner a session, then hold buffers where swaps leave a miss), `make finish` (fill, final database and GDS), `make function`, `make vectors` (regenerates tests/cases from the model), `make own-checks` (the project's own sign-off scripts on the final database) and `make signoff`. A stage reruns when the content of its inputs or its command changes (flow/stamp.py keeps a hash beside each output), so `build/` can be kept between runs. OpenROAD runs on four threads before routing and twelve from routing on (six until run full-2b), whatever THREADS is, because results repeat only at a fixed count; the stages up to the clock tree repeated exactly in run closure-1c, the routing stage on twelve threads did not (see Open items).
 
 `make signoff` rebuilds the block to GDS, runs `signoff run signoff/lce.toml` whole with `--record` (runs/signoff.csv), and then the project's own checks (`make own-checks`) on the final database with sign-off's parasitics. It runs outside CI. The routing stage took 1,995 s on twelve threads in run closure-1 (143 minutes on six in run full-2); closure-1's stage times from the placed design to the last own check add up to under two hours. It exits non-zero while any own check misses. From a clean clone with an empty HOME, `make THREADS=6 signoff` on an empty build folder at commit 15e2e75 ran uninterrupted in 96 minutes to `SIGNOFF PASS lce: 27 passed` (the lock check is N/A there, since no locked copy sits beside the clone) with every own check passing (run closure-1c in runs/closure_1.rst).
 
