@@ -134,8 +134,9 @@ if {$step eq "tree"} {
   unset_case_analysis [get_ports $test_ports]
   repair_timing -hold -hold_margin 10 -max_buffer_percent 20
   set_case_analysis 0 [get_ports $test_ports]
+  # No mirroring pass here: on one database it flipped 24,710 cells in one run and 24,709 in the next,
+  # and every later stage follows such a difference, so the routed block did not repeat.
   detailed_placement
-  optimize_mirroring
   check_placement -verbose
 
   global_connect
