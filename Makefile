@@ -43,14 +43,17 @@ function:
 	signoff run signoff/lce.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # Whole sign-off
-# Rebuilds the block to GDS, runs the signoff command in every mode with its figures recorded in
-# runs/signoff.csv, then the project's own checks on the final database and sign-off's parasitics.
-# A failure of either is reported at the end, after both have run.
+# Rebuilds the block to GDS and its hand-off views, runs the signoff command in every mode with its
+# figures recorded in runs/signoff.csv, then the project's own checks on the final database and
+# sign-off's parasitics. A failure of any is reported at the end, after all have run.
+# SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_OUT = build/signoff/lce
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: finish
 	@status=0; \
-	signoff run signoff/lce.toml -j $(THREADS) --record --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) views || status=1; \
+	signoff run signoff/lce.toml -j $(THREADS) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k own-checks SPEF='$(SIGNOFF_OUT)/parasitics/{CORNER}.spef' || status=1; \
 	exit $$status
 
@@ -59,4 +62,5 @@ ci: lint unit model-test formal
 	$(MAKE) -j 2 function ci-flow
 
 include flow/pnr.mk
+include flow/views.mk
 include flow/checks.mk

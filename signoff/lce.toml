@@ -76,3 +76,24 @@ reason = "the port answers only OKAY (0) or SLVERR (2), so bit 0 of each respons
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "every register is a 32-bit word, and the byte offset within it is ignored"
+
+# Hand-off views, committed under views/ and built by make views
+[[rebuilt]]
+committed = "views/lce.lef"
+built = "build/lce/views/lce.lef"
+
+[[rebuilt]]
+committed = "views/lce_ss.lib"
+built = "build/lce/views/lce_ss.lib"
+
+[[rebuilt]]
+committed = "views/lce_ff.lib"
+built = "build/lce/views/lce_ff.lib"
+
+[[rebuilt]]
+committed = "views/lce_ss_min.lib"
+built = "build/lce/views/lce_ss_min.lib"
+
+[[rebuilt]]
+committed = "views/lce_ff_min.lib"
+built = "build/lce/views/lce_ff_min.lib"

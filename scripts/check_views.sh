@@ -1,0 +1,80 @@
+#!/bin/sh
+# Hand-off views against each other and against the block's own timing; usage: check_views.sh VIEWS PARASITICS
+set -eu
+
+views=$1
+parasitics=$2
+database=$(dirname "$views")/6_final.odb
+work=$views/check
+rm -rf "$work"
+mkdir -p "$work"
+openroad="timeout 1800 openroad -threads 1 -no_init -no_splash -exit"
+models="$views/lce_ss.lib $views/lce_ff.lib $views/lce_ss_min.lib $views/lce_ff_min.lib"
+
+# Port slacks of the block and of its models, each corner side by side
+time_views() {
+  label=$1
+  ss_lib=$2
+  pids=""
+  for corner in ss ff; do
+    spef=$parasitics/$(echo $corner | tr a-z A-Z).spef
+    lib=$views/lce_$corner.lib
+    [ $corner = ss ] && lib=$ss_lib
+    if [ ! -f "$work/block_$corner.txt" ]; then
+      env SIDE=block CORNER=$corner DB="$database" SPEF="$spef" OUT="$work/block_$corner.txt" \
+        $openroad scripts/check_views_timing.tcl > "$work/block_$corner.log" 2>&1 &
+      pids="$pids $!"
+    fi
+    env SIDE=model CORNER=$corner LEF="$views/lce.lef" LIB="$lib" MIN_LIB="$views/lce_${corner}_min.lib" \
+      WRAPPER="$work/wrapper.v" OUT="$work/${label}_$corner.txt" \
+      $openroad scripts/check_views_timing.tcl > "$work/${label}_$corner.log" 2>&1 &
+    pids="$pids $!"
+  done
+  for pid in $pids; do
+    wait "$pid" || { echo "check_views: FAIL a timing session stopped (see $work/*.log)"; exit 1; }
+  done
+}
+
+# Pins
+python3 scripts/check_views.py pins "$views/lce.lef" "$views/lce.v" $models
+
+# Timing at SS and FF
+python3 scripts/check_views.py wrapper "$views/lce.v" "$work/wrapper.v"
+time_views model "$views/lce_ss.lib"
+status=0
+for corner in ss ff; do
+  echo "$corner:"
+  python3 scripts/check_views.py timing "$views/lce_$corner.lib" "$work/block_$corner.txt" "$work/model_$corner.txt" || status=1
+done
+[ $status -eq 0 ] || exit 1
+
+# Bad inputs
+# A LEF with one pin moved to the wrong side and another left out, and an SS model whose clock to
+# m_axis_tvalid is 20 ps late, must each fail.
+python3 - "$views/lce.lef" "$work/bad.lef" "$views/lce_ss.lib" "$work/bad_ss.lib" <<'EOF'
+import re, sys
+lef = open(sys.argv[1]).read()
+lef = re.sub(r"(  PIN m_axis_tvalid\n.*?RECT )[\d.]+ ([\d.]+) [\d.]+ ([\d.]+)", r"\g<1>0 \2 0.192 \3", lef, count=1, flags=re.S)
+lef = re.sub(r"  PIN scan_out\[3\]\n.*?  END scan_out\[3\]\n", "", lef, count=1, flags=re.S)
+open(sys.argv[2], "w").write(lef)
+lib = open(sys.argv[3]).read()
+def late(match):
+    values = ",".join(f"{float(value) + 20:.5f}" for value in match.group(2).split(","))
+    return match.group(1) + values
+pin = re.search(r'    pin\("m_axis_tvalid"\) \{.*?\n    \}\n', lib, re.S)
+spoilt = re.sub(r'(cell_(?:rise|fall)\(template_1\) \{\s*index_1\("[^"]*"\);\s*values\(")([^"]*)', late, pin.group(0))
+lib = lib[:pin.start()] + spoilt + lib[pin.end():]
+open(sys.argv[4], "w").write(lib)
+EOF
+if python3 scripts/check_views.py pins "$work/bad.lef" "$views/lce.v" $models > "$work/bad_pins.txt"; then
+  echo "check_views: FAIL the pin check passed a LEF with a pin moved and one left out"
+  exit 1
+fi
+echo "check_views: bad LEF rejected ($(grep -c '^  ' "$work/bad_pins.txt") mismatches)"
+time_views bad "$work/bad_ss.lib"
+if python3 scripts/check_views.py timing "$work/bad_ss.lib" "$work/block_ss.txt" "$work/bad_ss.txt" > "$work/bad_timing.txt"; then
+  echo "check_views: FAIL the timing check passed an SS model with one output 20 ps late"
+  exit 1
+fi
+echo "check_views: bad SS model rejected ($(grep -c ' \(setup\|hold\): block' "$work/bad_timing.txt") port slacks beyond tolerance)"
+echo "check_views: PASS"
