@@ -177,11 +177,30 @@ After a core reset that cut a frame, s_axis_tready is high while the input unit 
 Byte stream
 ===========
 
-m_axis follows the AXI4-Stream rules, with one exception. A word is held stable with m_axis_tvalid high until it is taken, except at a core reset: from the second clk_core edge after rst_core_n falls, m_axis_tvalid is low, and the word that was offered is withdrawn. The abort pair (*Discovery-LCE specification*, Resets) then tells the DMA that the group is lost.
+m_axis follows the AXI4-Stream rules, with one exception. A word is held stable with m_axis_tvalid high until it is taken, except at a core reset: from the second clk_core edge after rst_core_n falls, m_axis_tvalid is low, and the word that was offered is withdrawn. Every other word in the block is lost with it. The abort pair (*Discovery-LCE specification*, Resets) then tells the DMA which groups are lost. When an abort pair is due, its first word is offered on the third clk_core edge after rst_core_n rises.
+
+All four m_axis outputs come from one register stage, and m_axis_tvalid is also gated by the synchronized core reset. None of them depends on m_axis_tready in the same cycle. m_axis_tdata has no reset and keeps its last value while m_axis_tvalid is low.
 
 Each group gives the words of its eight substreams in any interleaving, with each substream's words in order, and then its two trailer words on TDEST 8. Words of the next group never leave before the previous group's second trailer word. The DMA must take a trailer as the last two TDEST 8 words up to a TLAST, and discard an earlier TDEST 8 word since the previous TLAST.
 
-m_axis_tready may stay low for any time. The output FIFO holds 256 words, and the coders stall when it is full.
+m_axis_tready may stay low for any time. The block then fills its output path, stalls the coders and finally holds s_axis_tready low, and no word is lost. How many words and groups it takes first is given in *Discovery-LCE specification*, Output path.
+
+Every word is written to the output FIFO and read from it again through a single SRAM port, which limits the word rate on m_axis:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Condition
+     - Words on m_axis
+   * - Any three consecutive cycles
+     - At most 2
+   * - Steady flow with m_axis_tready high
+     - At most 1 every 2 cycles on average (4 bytes per cycle)
+   * - Words held through a stall, m_axis_tready high from then on
+     - No two cycles in a row without a word until every held word has left
+
+A word held through a stall leaves at 2 words in 3 cycles while the coders have nothing new for the FIFO, and at 1 in 2 while they keep its staging queue full. The steady rate of 4 bytes per cycle is about 16 bits per latent at the full input rate of 1.94 latents per cycle, far above the coded rate of camera content. A group coded above it stalls the coders while its words pass, and the block takes latents more slowly. The largest group of the bench's extreme case (506 words with its trailer) is such a group.
 
 Configuration port
 ==================
@@ -286,9 +305,9 @@ Where requests meet
    * - ENABLE cleared while a group is open
      - The group is taken to its end (256 beats or TLAST) and coded. No new group is started.
    * - m_axis_tready low during a flush
-     - The coders stall when the FIFO is full. No word or trailer is lost, and the next group's second pass waits for the trailer.
+     - The coders stall once the output path is full. No word or trailer is lost, and the next group's second pass waits until the trailer is in the FIFO.
    * - rst_core_n while a word is offered
-     - The word is withdrawn, then an abort pair is sent if a group was open.
+     - The word is withdrawn and every other word in the block is lost. An abort pair is sent first if any accepted group's trailer had not been taken.
 
 Scan
 ====

@@ -261,6 +261,34 @@ Group sequence number
 
 A group is numbered when its first beat is accepted. Numbers count up by one per group, wrap at 2^16, and carry on across frames and across a core reset alone. Both resets together set the count to zero.
 
+Output path
+-----------
+
+Every word takes one path from its assembler to m_axis, trailer words included. The packer takes full assemblers round-robin, and a group's trailer once all eight have flushed and emptied, and puts each word into a two-word staging queue in front of the FIFO. The FIFO is one 256x64 SRAM, with each word's TDEST in flops beside it. Two output registers follow: register 0 drives m_axis, and register 1 catches a word read from the FIFO while register 0 waits. Words therefore leave m_axis in the order in which they were written to the FIFO, so each substream keeps its order and a trailer leaves after every word of its group. TLAST is formed at the FIFO read, on every second TDEST 8 word. Only the abort pair takes another way, straight into register 0 (see `Resets`_).
+
+The SRAM serves one access a cycle. A read wins over a write unless both staging entries are full. A read is issued only while fewer than two words are in the output registers or in flight from the SRAM, and the word in register 0 counts even in the cycle in which it is taken. A word written to the FIFO in cycle n is read in cycle n + 1 at the earliest and offered on m_axis from cycle n + 3. The rates that follow at m_axis are given in *Discovery-LCE interface*, Byte stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Words held with m_axis stalled
+     - Words
+     - Where
+   * - In the output path
+     - 260
+     - 2 in the output registers, 256 in the FIFO, 2 in the staging queue
+   * - Counted as written
+     - 258
+     - The output registers and the FIFO
+   * - In the assemblers
+     - 8
+     - One full word per substream, waiting for the staging queue
+
+A coder stalls when its assembler holds a full word that the staging queue cannot take, or when it has flushed and its group's trailer has not yet been staged. With m_axis stalled, the FIFO fills first, then the staging queue and the assemblers, and then the coders, the lanes and s_axis stop in turn. No word is lost.
+
+A trailer counts as written when its second word enters the FIFO (`Rate control`_), not when it is staged. With m_axis stalled, a group's trailer is therefore written only if its second word is among the 258 oldest words not yet taken, and only then can the next group's second pass start. The first group past that limit is coded as far as the staging queue and the assemblers allow. If it finishes (a one-beat group always does), the group after it finishes its first pass and waits, and one more group fills the second latent-buffer slot. For example, with m_axis_tready low from idle and one-beat groups of 10 words each, 25 groups are written (250 words), the 26th is coded with its trailer in the staging queue, the 27th waits after its first pass, and the 28th fills the other slot. s_axis takes 28 groups and then holds s_axis_tready low.
+
 Frames and groups
 =================
 
@@ -320,7 +348,7 @@ Both reset pins are active low and asynchronous to clk_core. Each goes through a
    * - Reset
      - Effect
    * - rst_core_n alone
-     - Clears the datapath: the input unit's skid buffer and queues, the latent buffers' pointers, the lanes, the coders, the packer's assemblers and FIFO, and the rate controller. Groups in flight are dropped, and a word offered on m_axis but not yet taken is withdrawn. The tables, the configuration registers and clk_cfg are unaffected.
+     - Clears the datapath: the input unit's skid buffer and queues, the latent buffers' pointers, the lanes, the coders, the packer's assemblers, staging queue, FIFO and output registers, and the rate controller. Groups in flight are dropped, and a word offered on m_axis but not yet taken is withdrawn. The tables, the configuration registers and clk_cfg are unaffected.
    * - rst_cfg_n alone
      - Stops clk_cfg and returns the configuration registers to their reset values, ENABLE included. The tables keep their contents. The datapath finishes its open group and then stops, because ENABLE is low.
    * - both together
@@ -330,6 +358,8 @@ After rst_core_n alone, two rules keep the output stream readable:
 
 - The input unit keeps an inside-frame flag, set by a beat without TLAST and cleared by a beat with TLAST, that rst_core_n alone does not clear. If it is set when the reset ends, the input unit accepts and discards beats up to and including the next TLAST, because the frame that the reset cut cannot be completed. If it is clear, the next beat starts a new frame and is kept.
 - If any group was accepted whose trailer had not completed on m_axis, the packer's first output is an abort pair: two TDEST 8 words with the abort bit set, the sequence number of the first unfinished group, and every other field zero. The DMA then drops that frame's partial data. The next group after the abort carries the sequence number that the input unit assigns next.
+
+Every word in the packer is lost at a core reset, including a whole group whose trailer was already in the FIFO, so one abort pair can stand for several groups. For example, if group 7 is partly taken, group 8 waits complete in the FIFO and no later group has been accepted, the abort pair names group 7 and the next trailer carries 9, which tells the DMA that groups 7 and 8 are lost. The abort pair is loaded straight into output register 0, ahead of the empty FIFO, and its timing at m_axis is given in *Discovery-LCE interface*, Byte stream.
 
 The configuration logic needs clk_cfg edges to reset. The divider is held stopped while the synchronized rst_cfg_n is low, and the configuration registers' reset is held for four clk_core cycles (two clk_cfg edges) after the divider restarts. The AXI4-Lite port takes no transfer and drives no valid response until that reset ends.
 

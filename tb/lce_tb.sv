@@ -13,8 +13,11 @@ module lce_tb;
   localparam int IDLE_LIMIT = 12000;
   localparam int CYCLE_LIMIT = 300000;
   localparam int ERROR_LIMIT = 10;
-  // words that can have left the output FIFO ahead of m_axis: its output registers and a read in flight
-  localparam int TRAILER_SLACK = 4;
+  // output path: words that count as written while m_axis is stalled (FIFO and output registers), the cycle
+  // after rst_core_n rises in which the abort pair is first offered, and the quiet time that ends a stalled fill
+  localparam int HELD_WRITTEN = 258;
+  localparam int ABORT_OFFER_CYCLE = 3;
+  localparam int HELD_QUIET = 3000;
 
   // register map
   localparam logic [11:0] A_CTRL = 12'h000;
@@ -176,6 +179,7 @@ module lce_tb;
   int cfg_fall_cycle;
   int core_resets_seen;
   int withdrawals;
+  int abort_offers_timed;
   int trailers_cut;
   int both_resets_seen;
   int cfg_resets_seen;
@@ -199,8 +203,7 @@ module lce_tb;
   logic [3:0] m_dest_prev;
   bit m_last_prev;
   int words_taken;
-  int run_length;
-  int longest_run;
+  logic [1:0] m_taken_hist;
 
   // input model (what the block must have done with the beats it took)
   bit in_frame;
@@ -974,6 +977,18 @@ module lce_tb;
       src_offer = 1'b0;
     end
 
+    // The abort pair goes straight into the output register, so its first word is offered in a fixed cycle
+    // after the core reset ends. Scan mode bypasses the synchronizer and is left out.
+    if (checks_on && !scan_mode && abort_pending && abort_got == 0 && !core_rst && core_release_cycle > core_fall_cycle) begin
+      if (int'(cycle) - core_release_cycle < ABORT_OFFER_CYCLE && m_axis_tvalid)
+        error($sformatf("m_axis_tvalid high %0d cycles after rst_core_n rose, ahead of the abort pair",
+                        int'(cycle) - core_release_cycle));
+      if (int'(cycle) - core_release_cycle == ABORT_OFFER_CYCLE) begin
+        if (!m_axis_tvalid) error($sformatf("abort pair not offered %0d cycles after rst_core_n rose", ABORT_OFFER_CYCLE));
+        else abort_offers_timed++;
+      end
+    end
+
     // byte stream: held until taken, except the withdrawal at a core reset
     if (checks_on && m_offered_prev && !core_rst) begin
       if (!m_axis_tvalid) error("m_axis_tvalid dropped before the word was taken");
@@ -987,12 +1002,12 @@ module lce_tb;
     m_hs = m_axis_tvalid && m_axis_tready;
     if (m_hs && checks_on) begin
       last_progress = int'(cycle);
-      run_length++;
-      if (run_length > longest_run) longest_run = run_length;
       word_taken(m_axis_tdest, m_axis_tdata, m_axis_tlast);
-    end else begin
-      run_length = 0;
     end
+
+    // at most two words in any three cycles
+    if (checks_on && m_hs && m_taken_hist == 2'b11) error("m_axis took a word in three consecutive cycles");
+    m_taken_hist = {m_taken_hist[0], m_hs};
 
     sample_axil();
 
@@ -1024,6 +1039,7 @@ module lce_tb;
     cfg_fall_cycle = 0;
     core_resets_seen = 0;
     withdrawals = 0;
+    abort_offers_timed = 0;
     trailers_cut = 0;
     both_resets_seen = 0;
     cfg_resets_seen = 0;
@@ -1043,8 +1059,7 @@ module lce_tb;
     m_dest_prev = '0;
     m_last_prev = 1'b0;
     words_taken = 0;
-    run_length = 0;
-    longest_run = 0;
+    m_taken_hist = 2'b00;
     in_frame = 1'b0;
     discard = 1'b0;
     grp_open = 1'b0;
@@ -1326,6 +1341,37 @@ module lce_tb;
     return {25'h0, 3'(lambda), 1'b0, abort_flag, in_frame_flag, busy};
   endfunction
 
+  // Words held through a stall leave with no two cycles in a row without a word, once m_axis_tready is high.
+  task automatic expect_drain(int held, string what);
+    int taken_before;
+    int start;
+    int idle;
+    bit reported;
+    snk_stall = 1'b0;
+    snk_ready_pct = 100;
+    taken_before = words_taken;
+    while (words_taken == taken_before) step();
+    start = int'(cycle);
+    idle = 0;
+    reported = 1'b0;
+    while (words_taken - taken_before < held) begin
+      int taken_last;
+      taken_last = words_taken;
+      step();
+      if (words_taken != taken_last) begin
+        idle = 0;
+      end else begin
+        idle++;
+        if (idle == 2 && !reported) begin
+          error($sformatf("%s: no word on m_axis for two cycles with %0d of %0d held words taken",
+                          what, words_taken - taken_before, held));
+          reported = 1'b1;
+        end
+      end
+    end
+    $display("%s: %0d held words taken in %0d cycles", what, held, int'(cycle) - start + 1);
+  endtask
+
   // tests
 
   task automatic test_workload();
@@ -1367,6 +1413,7 @@ module lce_tb;
     int stall_mid;
     bit stalled;
     int passes;
+    int held;
     load_case("random");
     power_on();
     load_cfg();
@@ -1399,12 +1446,8 @@ module lce_tb;
           stalled = 1'b1;
           snk_stall = 1'b1;
           step(stall_cycles);
-          snk_stall = 1'b0;
-          snk_ready_pct = 100;
-          longest_run = 0;
-          step(300);
-          $display("after the stall: longest run of back-to-back words %0d", longest_run);
-          if (longest_run < 256) note("the output FIFO did not appear full after the long stall");
+          held = (passes + 1) * out_count - words_taken;
+          expect_drain(held < HELD_WRITTEN ? held : HELD_WRITTEN, "after the long stall");
         end
         step();
       end
@@ -1470,7 +1513,7 @@ module lce_tb;
       if (words_taken - base >= cg_start[2][8] + 2) snk_ready_pct = 100;
       newest = 0;
       for (int g = 1; g < group_count; g++)
-        if (cg_start[g - 1][8] + 1 < words_taken - base + 256 + TRAILER_SLACK) newest = g;
+        if (cg_start[g - 1][8] + 1 < words_taken - base + HELD_WRITTEN) newest = g;
       if (oldest < 0 || resp != OKAY) continue;
       found = 1'b0;
       for (int g = oldest; g <= newest; g++)
@@ -1516,6 +1559,88 @@ module lce_tb;
     expect_write(A_CTRL, 32'h1, OKAY, "ENABLE set again");
     wait_drained();
     if (exact_done != 2 * group_count) error($sformatf("%0d of %0d groups checked", exact_done, 2 * group_count));
+    test_held_words();
+  endtask
+
+  function automatic int frame_words(int f);
+    return cg_total_words[beat_group[frame_first[f]]] + 2;
+  endfunction
+
+  // With m_axis_tready low, a group's trailer is written only if its second word is among the HELD_WRITTEN oldest
+  // words not yet taken. The first group past that limit is still coded, the next one finishes its first pass
+  // and waits, and one more fills the second latent-buffer slot, so s_axis takes exactly two groups past it.
+  // A run of large frames and then one-beat frames puts a trailer's last word on the limit, and then one past it.
+  task automatic test_held_words();
+    int small_frame;
+    int large_frame;
+    small_frame = -1;
+    large_frame = -1;
+    for (int f = 0; f < frame_count; f++) begin
+      if (frame_end[f] - frame_first[f] > 256) continue;
+      if (small_frame < 0 && frame_words(f) == 10) small_frame = f;
+      else if (large_frame < 0 && frame_words(f) > 10) large_frame = f;
+    end
+    if (small_frame < 0 || large_frame < 0) fatal("bench: the short case needs a one-group frame of 10 words and a larger one");
+    for (int limit = HELD_WRITTEN; limit <= HELD_WRITTEN + 1; limit++) begin
+      int count;
+      count = 1;
+      while (count * frame_words(large_frame) <= limit && (limit - count * frame_words(large_frame)) % frame_words(small_frame) != 0)
+        count++;
+      if (count * frame_words(large_frame) > limit) fatal("bench: no run of large frames reaches the held-word limit");
+      held_sequence(small_frame, large_frame, count, (limit - count * frame_words(large_frame)) / frame_words(small_frame) + 6,
+                    $sformatf("last trailer word at %0d", limit));
+    end
+  endtask
+
+  task automatic held_sequence(int small_frame, int large_frame, int large_count, int small_count, string what);
+    int frames [$];
+    int total;
+    int expect_groups;
+    int groups_before;
+    int done_before;
+    int index;
+    for (int i = 0; i < large_count; i++) frames.push_back(large_frame);
+    for (int i = 0; i < small_count; i++) frames.push_back(small_frame);
+    total = 0;
+    expect_groups = -1;
+    foreach (frames[i]) begin
+      total += frame_words(frames[i]);
+      if (expect_groups < 0 && total > HELD_WRITTEN) expect_groups = i + 3;
+    end
+
+    // sink held low from idle until s_axis has taken nothing for a while
+    snk_stall = 1'b1;
+    src_gap_pct = 0;
+    groups_before = eg_tail;
+    done_before = exact_done;
+    index = 0;
+    feed(frame_first[frames[0]], frame_end[frames[0]]);
+    last_accept_cycle = int'(cycle);
+    while (int'(cycle) - last_accept_cycle < HELD_QUIET) begin
+      step();
+      if (src_pos >= src_limit && !src_offer && index + 1 < frames.size()) begin
+        index++;
+        feed(frame_first[frames[index]], frame_end[frames[index]]);
+      end
+    end
+    $display("held words, %s: %0d frames of %0d words and %0d of %0d, %0d groups taken with m_axis_tready low",
+             what, large_count, frame_words(large_frame), small_count, frame_words(small_frame), eg_tail - groups_before);
+    if (eg_tail - groups_before != expect_groups)
+      error($sformatf("held words, %s: s_axis took %0d groups with m_axis_tready low, expected %0d",
+                      what, eg_tail - groups_before, expect_groups));
+
+    // the held words drain, then the rest of the frames
+    expect_drain(HELD_WRITTEN, {"held words, ", what});
+    while (index + 1 < frames.size()) begin
+      step();
+      if (src_pos >= src_limit && !src_offer) begin
+        index++;
+        feed(frame_first[frames[index]], frame_end[frames[index]]);
+      end
+    end
+    wait_drained();
+    if (exact_done - done_before != frames.size())
+      error($sformatf("held words, %s: %0d of %0d groups checked", what, exact_done - done_before, frames.size()));
   endtask
 
   task automatic test_lambda();
@@ -1825,9 +1950,10 @@ module lce_tb;
     end
 
     // the scenarios must have met what they were written for
-    $display("core resets %0d, words withdrawn %0d, trailers cut %0d, beats discarded %0d",
-             core_resets_seen, withdrawals, trailers_cut, beats_discarded);
-    if (withdrawals < 3 || trailers_cut < 1 || beats_discarded == 0) error("core reset scenarios did not reach their cases");
+    $display("core resets %0d, words withdrawn %0d, trailers cut %0d, beats discarded %0d, abort pairs timed %0d",
+             core_resets_seen, withdrawals, trailers_cut, beats_discarded, abort_offers_timed);
+    if (withdrawals < 3 || trailers_cut < 1 || beats_discarded == 0 || abort_offers_timed < 7)
+      error("core reset scenarios did not reach their cases");
   endtask
 
   task automatic test_reset_cfg();
@@ -2027,8 +2153,8 @@ module lce_tb;
       step(50);
     end
 
-    $display("core resets %0d, configuration resets %0d, both together %0d, words withdrawn %0d, trailers cut %0d, beats discarded %0d",
-             core_resets_seen, cfg_resets_seen, both_resets_seen, withdrawals, trailers_cut, beats_discarded);
+    $display("core resets %0d, configuration resets %0d, both together %0d, words withdrawn %0d, trailers cut %0d, beats discarded %0d, abort pairs timed %0d",
+             core_resets_seen, cfg_resets_seen, both_resets_seen, withdrawals, trailers_cut, beats_discarded, abort_offers_timed);
 
     // tables kept through every reset
     expect_write(A_CDF_ADDR, 32'h000F0000 | entry, OKAY, "CDF_ADDR");
