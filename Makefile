@@ -37,6 +37,13 @@ model-test:
 
 formal:
 	cd tests/formal && sby -f -d ../../build/formal/clk_div_closure clk_div_closure.sby
+	tests/formal/prove_mutant.sh tests/formal/range_coder_030.sby tests/cases/mutants/030.patch build/formal/range_coder_030
+	tests/formal/prove_mutant.sh tests/formal/latent_buf_106.sby tests/cases/mutants/106.patch build/formal/latent_buf_106
+
+# Unit benches against the mutants that they kill
+.PHONY: mutant-kills
+mutant-kills:
+	THREADS=$(THREADS) tests/mutants/run.sh
 
 # Top-level bench, coverage and mutants, as the signoff command judges them
 function:
@@ -58,7 +65,7 @@ signoff: finish
 	exit $$status
 
 # Continuous integration: the function checks beside the flow through placement
-ci: lint unit model-test formal
+ci: lint unit model-test formal mutant-kills
 	$(MAKE) -j 2 function ci-flow
 
 include flow/pnr.mk

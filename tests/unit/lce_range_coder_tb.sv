@@ -251,6 +251,28 @@ module lce_range_coder_tb;
     tokens.push_back(t);
   endtask
 
+  // From the start of a group, symbols with cdf 1 and freq 1 keep range at 0xFFFF0000 and put 0xFFFFFFFF
+  // in low, so each holds back two 0xFF bytes. After 512 of them the outstanding count is 1,023, and a
+  // symbol with cdf 0 and freq 2 holds back one more byte, which carries the count into bit 10. In lce a
+  // coder gets at most 128 symbols a group, so the block itself never takes the count this far.
+  task automatic add_long_run_group();
+    token_t t;
+    t.esc_len = 4'd0;
+    t.esc_bits = 15'd0;
+    t.flush = 1'b0;
+    t.straddle = 1'b0;
+    t.target = 1'b0;
+    t.cdf = 16'd1;
+    t.freq = 16'd1;
+    for (int i = 0; i < 512; i++) begin
+      tokens.push_back(t);
+    end
+    t.cdf = 16'd0;
+    t.freq = 16'd2;
+    tokens.push_back(t);
+    add_group(8, 0);
+  endtask
+
   // drive, model and check on every edge
   int accepted;
   int received;
@@ -357,6 +379,19 @@ module lce_range_coder_tb;
     end
   end
 
+  // A token that waits at the end of a flush is taken in the cycle that flush_done pulses, so the coder
+  // loses no cycle between groups.
+  int flush_turnarounds;
+  always @(posedge clk_core) begin
+    if (!rst_core && flush_done && sym_valid) begin
+      flush_turnarounds++;
+      if (!sym_ready) begin
+        $display("ERROR cycle %0d: sym_ready low with a token waiting as flush_done pulses", cycle);
+        errors++;
+      end
+    end
+  end
+
   task automatic wait_drained(int limit);
     int start;
     start = cycle;
@@ -430,6 +465,12 @@ module lce_range_coder_tb;
     end
     wait_drained(100000);
 
+    // outstanding count past 1,023
+    ready_percent = 100;
+    add_long_run_group();
+    add_long_run_group();
+    wait_drained(20000);
+
     // flushes that end on a run of held-back bytes
     for (int g = 0; g < 150; g++) begin
       ready_percent = 50 + $urandom % 51;
@@ -476,6 +517,11 @@ module lce_range_coder_tb;
     $display("flushes ending on a held-back run %0d", stat_flush_runs);
     if (stat_zero_fills == 0 || stat_longest_run < 16 || stat_two_byte_symbols == 0 || stat_flush_runs < 5) begin
       $display("ERROR: carry runs or two-byte symbols not reached");
+      errors++;
+    end
+    $display("tokens waiting at the end of a flush %0d", flush_turnarounds);
+    if (stat_longest_run < 1024 || flush_turnarounds < 20) begin
+      $display("ERROR: outstanding count of 1,024 or a token waiting at a flush's end not reached");
       errors++;
     end
     if (errors == 0) begin

@@ -1,12 +1,16 @@
 #!/bin/sh
 # Build and run every unit bench with Verilator; usage: tests/unit/run.sh [bench ...]
+# RTL_DIR takes the RTL from a copy of rtl/ (a mutant), UNIT_OUT moves the build folder.
 set -eu
 cd "$(dirname "$0")/../.."
-out=build/unit
+out=${UNIT_OUT:-build/unit}
 mkdir -p "$out"
 threads=${THREADS:-4}
 benches=${*:-$(cd tests/unit && ls *_tb.sv | sed 's/\.sv$//')}
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+if [ -n "${RTL_DIR:-}" ]; then
+  rtl=$(for file in $rtl; do echo "$RTL_DIR/${file#rtl/}"; done)
+fi
 
 failed=0
 for bench in $benches; do
