@@ -18,7 +18,9 @@
 #            register's RVT twin; the endpoints still under the margin are listed for hold buffers
 #   check    at CORNER, in the mode of SDC: worst slack of each clock and check, and the worst paths
 # Each session first applies, in order, the swap lists named in LISTS (reports/eco_*.txt), and
-# writes its own list to OUT. flow/eco_apply.tcl applies the lists to the routed database, since
+# writes its own list to OUT. DB and SPEF name the database and its extraction, by default the routed
+# database and reports/eco.spef; the second round reads the database with the hold buffers.
+# TAG tells the check files of the two rounds apart. flow/eco_apply.tcl applies the lists to the routed database, since
 # extraction drops the router's patches and no database of these sessions is written.
 # The kit's LVT, SLVT and RVT cells of one function share size and pin shapes, so a swap changes no
 # wire.
@@ -38,12 +40,12 @@ read_rvt_libraries
 set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
-set spef $reports/eco.spef
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$reports/eco.spef"}]
 set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : ""}]
 set summary_path [expr {$out eq "" ? "$reports/eco_${step}_summary.txt" : "[file rootname $out]_summary.txt"}]
 open_summary $summary_path
 
-read_db $build/5_route.odb
+read_db [expr {[info exists ::env(DB)] ? $::env(DB) : "$build/5_route.odb"}]
 read_rvt_views
 
 # Net names
@@ -538,7 +540,8 @@ if {$step eq "hold"} {
 }
 
 # check
-set file $reports/eco_check_${corner}_[file rootname [file tail $::env(SDC)]]_paths.txt
+set tag [expr {[info exists ::env(TAG)] ? $::env(TAG) : ""}]
+set file $reports/eco${tag}_check_${corner}_[file rootname [file tail $::env(SDC)]]_paths.txt
 file delete -force $file
 foreach delay {max min} {
   tee -append -file $file [list report_checks -path_delay $delay -group_path_count 3 -endpoint_path_count 1 \

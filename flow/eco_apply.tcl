@@ -5,7 +5,8 @@
 # database of that session must not be written. This session reads the routed database as the
 # router wrote it, swaps each listed instance to its new cell (the kit's flavours of a cell share
 # size and pin shapes, so no wire changes), list after list in the order of LISTS, and writes the
-# swapped database for flow/eco_buffers.tcl. A line that cannot be read,
+# swapped database for flow/eco_buffers.tcl. DB and OUT_DB choose other databases, as the second
+# round does. A line that cannot be read,
 # an instance that is not found or whose cell is not the listed former one, or a cell that is not
 # in the database, stops the stage.
 
@@ -16,7 +17,7 @@ source flow/rvt.tcl
 read_rvt_libraries
 
 set build $::env(BUILD)
-read_db $build/5_route.odb
+read_db [expr {[info exists ::env(DB)] ? $::env(DB) : "$build/5_route.odb"}]
 read_rvt_views
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -52,5 +53,5 @@ foreach swaps_file $::env(LISTS) {
 }
 
 # Written as the router left it, without extraction
-write_db $build/5_eco_swapped.odb
+write_db [expr {[info exists ::env(OUT_DB)] ? $::env(OUT_DB) : "$build/5_eco_swapped.odb"}]
 stage_done eco_apply

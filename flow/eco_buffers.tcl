@@ -37,7 +37,7 @@ foreach path $::env(ENDS) {
 }
 puts "eco buffers: [dict size $ends] endpoints listed"
 if {[dict size $ends] == 0} {
-  write_db $build/5_eco.odb
+  write_db $build/5_eco_buffered.odb
   stage_done eco_buffers
   exit 0
 }
@@ -97,8 +97,9 @@ foreach net [lsort -unique $touched] {
 }
 global_route -end_incremental -congestion_report_file $reports/eco_buffers_congestion.rpt
 
+# The RVT registers of the hold swaps need fill of their own implant.
 set fill_cells {}
-foreach flavour {L SL} {
+foreach flavour {L SL R} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
@@ -115,6 +116,6 @@ if {![design_is_routed -verbose]} {
 if {$violations > 0} {
   die_with "$violations routing violations after the hold buffers (see $reports/eco_buffers_drc.rpt)"
 }
-write_db $build/5_eco.odb
+write_db $build/5_eco_buffered.odb
 puts "eco buffers: $count hold buffers inserted and routed"
 stage_done eco_buffers

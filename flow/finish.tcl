@@ -33,7 +33,8 @@ read_constraints $::env(SDC)
 # Fill
 # Decaps and filler cells went in before detailed routing, so this places nothing unless a change
 # since then has opened a gap. Every row must then be filled from end to end, taps kept.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement -verbose
 
 set block [ord::get_db_block]

@@ -72,7 +72,8 @@ route: cts
 # the shift mode, each session
 # applying the lists before it; flow/eco_apply.tcl applies them all to the routed database, and
 # flow/eco_buffers.tcl puts hold buffers before the endpoints that the last hold sessions still list.
-# Last, each corner and mode is timed as sign-off will, side by side (reports/eco_*_check_summary.txt).
+# Last, each corner and mode is timed as sign-off will, side by side (reports/eco_checks.txt), and a
+# second round of swaps follows on the database with the buffers (below).
 ECO_RUN = $(ROUTE_OPENROAD) -log
 ECO_LIST_1 = $(BUILD)/reports/eco_1_setup_ss.txt
 ECO_LIST_2 = $(BUILD)/reports/eco_2_hold_ff.txt
@@ -115,9 +116,52 @@ eco: route
 	$(STAMP) $(BUILD)/5_eco_swapped.odb --inputs $(BUILD)/5_route.odb $(ECO_LISTS) flow/common.tcl \
 	  flow/rvt.tcl flow/eco_apply.tcl --env FLOW_HOME -- \
 	  env LISTS="$(ECO_LISTS)" $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_eco_apply.log flow/eco_apply.tcl
-	$(STAMP) $(BUILD)/5_eco.odb --inputs $(BUILD)/5_eco_swapped.odb $(ECO_ENDS) flow/common.tcl flow/rvt.tcl \
+	$(STAMP) $(BUILD)/5_eco_buffered.odb --inputs $(BUILD)/5_eco_swapped.odb $(ECO_ENDS) flow/common.tcl flow/rvt.tcl \
 	  flow/eco_buffers.tcl --env FLOW_HOME -- \
 	  env ENDS="$(ECO_ENDS)" SDC=$(FUNC_SDC) $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_eco_buffers.log flow/eco_buffers.tcl
+	$(MAKE) eco-second-round
+
+# Second round on the database with the hold buffers
+# Routing the buffers moves neighbouring wires too, which can open a new miss of a picosecond or two.
+# The database is extracted again and the swap sessions run once more; an endpoint that they still
+# list for a buffer stops the stage.
+ECO2_DB = $(BUILD)/5_eco_buffered.odb
+ECO2_SPEF = $(BUILD)/reports/eco2.spef
+ECO2_RUN = env DB=$(ECO2_DB) SPEF=$(ECO2_SPEF)
+ECO_LIST_7 = $(BUILD)/reports/eco_7_setup_ss.txt
+ECO_LIST_8 = $(BUILD)/reports/eco_8_hold_ff.txt
+ECO_LIST_9 = $(BUILD)/reports/eco_9_hold_ss.txt
+ECO_LIST_10 = $(BUILD)/reports/eco_10_hold_ff_shift.txt
+ECO2_LISTS = $(ECO_LIST_7) $(ECO_LIST_8) $(ECO_LIST_9) $(ECO_LIST_10)
+ECO2_ENDS = $(BUILD)/reports/eco_8_hold_ff_ends.txt $(BUILD)/reports/eco_9_hold_ss_ends.txt \
+  $(BUILD)/reports/eco_10_hold_ff_shift_ends.txt
+
+.PHONY: eco-second-round
+eco-second-round:
+	$(STAMP) $(ECO2_SPEF) --inputs $(ECO2_DB) $(FUNC_SDC) $(ECO_SCRIPTS) --env FLOW_HOME -- \
+	  $(ECO2_RUN) STEP=extract SDC=$(FUNC_SDC) $(ECO_RUN) $(BUILD)/logs/5_eco2_0_extract.log flow/eco.tcl
+	$(STAMP) $(ECO_LIST_7) --inputs $(ECO2_DB) $(ECO2_SPEF) $(FUNC_SDC) $(ECO_SCRIPTS) --env FLOW_HOME -- \
+	  $(ECO2_RUN) STEP=setup CORNER=ss SDC=$(FUNC_SDC) OUT=$(ECO_LIST_7) LISTS= \
+	  $(ECO_RUN) $(BUILD)/logs/5_eco_7_setup_ss.log flow/eco.tcl
+	$(STAMP) $(ECO_LIST_8) --inputs $(ECO2_DB) $(ECO2_SPEF) $(ECO_LIST_7) $(FUNC_SDC) $(ECO_SCRIPTS) --env FLOW_HOME -- \
+	  $(ECO2_RUN) STEP=hold CORNER=ff SDC=$(FUNC_SDC) OUT=$(ECO_LIST_8) LISTS="$(ECO_LIST_7)" \
+	  $(ECO_RUN) $(BUILD)/logs/5_eco_8_hold_ff.log flow/eco.tcl
+	$(STAMP) $(ECO_LIST_9) --inputs $(ECO2_DB) $(ECO2_SPEF) $(ECO_LIST_7) $(ECO_LIST_8) $(FUNC_SDC) $(ECO_SCRIPTS) --env FLOW_HOME -- \
+	  $(ECO2_RUN) STEP=hold CORNER=ss SDC=$(FUNC_SDC) OUT=$(ECO_LIST_9) LISTS="$(ECO_LIST_7) $(ECO_LIST_8)" \
+	  $(ECO_RUN) $(BUILD)/logs/5_eco_9_hold_ss.log flow/eco.tcl
+	$(STAMP) $(ECO_LIST_10) --inputs $(ECO2_DB) $(ECO2_SPEF) $(ECO_LIST_7) $(ECO_LIST_8) $(ECO_LIST_9) $(SHIFT_SDC) \
+	  $(ECO_SCRIPTS) --env FLOW_HOME -- \
+	  $(ECO2_RUN) STEP=hold CORNER=ff SDC=$(SHIFT_SDC) OUT=$(ECO_LIST_10) LISTS="$(ECO_LIST_7) $(ECO_LIST_8) $(ECO_LIST_9)" \
+	  $(ECO_RUN) $(BUILD)/logs/5_eco_10_hold_ff_shift.log flow/eco.tcl
+	$(STAMP) $(BUILD)/reports/eco2_checks.txt --inputs $(ECO2_DB) $(ECO2_SPEF) $(ECO2_LISTS) flow/eco_checks.sh $(FUNC_SDC) \
+	  $(SHIFT_SDC) $(ECO_SCRIPTS) --env FLOW_HOME -- $(ECO2_RUN) flow/eco_checks.sh $(BUILD) "$(ECO2_LISTS)" 2
+	@if grep -h -v '^#' $(ECO2_ENDS) | grep -q .; then \
+	  echo "Error: the second ECO round still lists hold endpoints for buffers:"; grep -h -v '^#' $(ECO2_ENDS); exit 1; \
+	fi
+	$(STAMP) $(BUILD)/5_eco.odb --inputs $(ECO2_DB) $(ECO2_LISTS) flow/common.tcl flow/rvt.tcl flow/eco_apply.tcl \
+	  --env FLOW_HOME -- \
+	  env DB=$(ECO2_DB) OUT_DB=$(BUILD)/5_eco.odb LISTS="$(ECO2_LISTS)" $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_eco2_apply.log \
+	  flow/eco_apply.tcl
 
 # Fill, final database and DEF, GDS and the layout picture
 finish: eco
