@@ -53,14 +53,15 @@ function:
 # Rebuilds the block to GDS and its hand-off views, runs the signoff command in every mode with its
 # figures recorded in runs/signoff.csv, then the project's own checks on the final database and
 # sign-off's parasitics. A failure of any is reported at the end, after all have run.
-# SIGNOFF_FLAGS=--release applies the release bars.
+# SIGNOFF_FLAGS=--release applies the release bars in place of recording the figures, since a
+# release compares its figures with the record.
 SIGNOFF_OUT = build/signoff/lce
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS ?= --record
 .PHONY: signoff
 signoff: finish
 	@status=0; \
 	$(MAKE) views || status=1; \
-	signoff run signoff/lce.toml -j $(THREADS) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/lce.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k own-checks SPEF='$(SIGNOFF_OUT)/parasitics/{CORNER}.spef' || status=1; \
 	exit $$status
 
