@@ -131,3 +131,51 @@ the figures.
      - Run closure-1c: ``make THREADS=6 signoff`` on a clean clone at commit 15e2e75, empty build
        folder and HOME, uninterrupted, 96 minutes, SIGNOFF PASS (27 passed, lock N/A) and every own
        check passing. The routing stage did not repeat closure-1's result exactly on twelve threads.
+
+Release findings
+================
+
+Building the hand-off views and repeating the block from a clean clone gave five more findings.
+runs/release_1.rst gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - ID
+     - Finding
+     - Fix
+     - Answered by
+   * - R1
+     - The routed block did not repeat: closure-1 and closure-1c parted at the clock stage's
+       hold step, where the mirroring pass flipped 24,710 cells in one run and 24,709 in the
+       other. Liberty models written from the two routed blocks differed by up to 48 ps, so no
+       committed model could equal a rebuilt one.
+     - No mirroring pass after hold repair (``flow/cts.tcl``).
+     - Two runs of the hold step from one database gave byte-identical databases. Run release-1,
+       from a clean clone, matched run release-1a from the clock stage on, and its five views
+       equalled the committed ones byte for byte.
+   * - R2
+     - The hold-buffer session met its first real endpoint (-1.07 ps at FF on a scan input) and
+       stopped in fill, since the RVT registers of the hold swaps need RVT fill.
+     - RVT fillers and decaps in the hold-buffer session and the finishing stage.
+     - Run release-1a: one buffer inserted and routed with no violation.
+   * - R3
+     - Routing the hold buffers moves neighbouring wires, and no timing was read after it.
+     - A second round of the ECO's sessions on the buffered database, which stops the stage if an
+       endpoint is still listed for a buffer (``flow/pnr.mk``).
+     - Run release-1a: the second round found nothing to swap (hold at FF +1.92 ps, setup at SS
+       +9.55 ps).
+   * - R4
+     - write_timing_model gives no arc against a generated clock, so the AXI4-Lite ports had none,
+       and its output arcs carry only the longest path, which would read hold from an output up to
+       290 ps late at the chip.
+     - The models are written with clk_core alone (``flow/constraints/lce_view.sdc``), and -min
+       models carry the shortest clock to output (``flow/views.tcl``).
+     - ``scripts/check_views.sh``: every port slack of each model within 2 ps of the block.
+   * - R5
+     - The finishing stage's report times SS and FF in one session and reads -1.2 ps of hold at FF
+       on a clk_cfg to clk_core path, where one corner alone reads +1.92 ps.
+     - Not changed. The ECO and sign-off time one corner a session; the stage's report is for
+       orientation only.
+     - Runs release-1a and release-1: sign-off reads +1.9 ps of hold at FF, as the ECO did.

@@ -4,16 +4,16 @@ Discovery-LCE integration notes
 
 lce reaches the chip as one flat hard macro on ASAP7. Latents come in on the west edge and coded bytes leave on the east edge. The clock, both resets, the AXI4-Lite port, cfg_phase and the scan ports are on the south edge, with clk_core at the southwest corner where the camera subsystem's clock spine ends. Inside the block, signals use M1 to M7, and M8 and M9 carry its power grid, whose M9 straps are the supply pins.
 
-Every figure of the layout and its timing in these notes is from run closure-1 (commit 15e2e75), whose whole sign-off run gave ``SIGNOFF PASS lce: 28 passed`` (runs/closure_1.rst), and a release run will replace them. Figures that rest on the SRAMs' typical-only Liberty views are estimates and are marked so. The behaviour at the ports is specified in *Discovery-LCE interface*. These notes add what the chip needs to place, supply, clock and time the block.
+Every figure of the layout and its timing in these notes is from run release-1, the clean rebuild of release 1.0 at commit 8af49e1, whose sign-off run with the release bars gave ``SIGNOFF PASS lce: 30 passed`` (runs/release_1.rst). Figures that rest on the SRAMs' typical-only Liberty views are estimates and are marked so. The behaviour at the ports is specified in *Discovery-LCE interface*. These notes add what the chip needs to place, supply, clock and time the block.
 
 Outline and pins
 ================
 
-In run closure-1 the die is 313.2 um east to west by 125.28 um north to south (39,237.7 um2, aspect 2.500:1), with its origin at the southwest corner. The core runs from (2.16, 2.43) to (311.04, 123.12) um, and the nine SRAMs stand along its north edge. The pin sides assume that the block is placed upright (R0), with the hyperprior engine to the west and the bitstream DMA to the east.
+In run release-1 the die is 313.2 um east to west by 125.28 um north to south (39,237.7 um2, aspect 2.500:1), with its origin at the southwest corner. The core runs from (2.16, 2.43) to (311.04, 123.12) um, and the nine SRAMs stand along its north edge. The pin sides assume that the block is placed upright (R0), with the hyperprior engine to the west and the bitstream DMA to the east.
 
 Every signal pin is a shape 0.024 um wide that reaches 0.192 um into the die, on M4 on the west and east edges and on M5 on the south edge. The pins sit on the kit's M4 and M5 tracks counted from the die origin (0.012 um plus multiples of 0.048 um). With the chip's tracks laid out the same way from its own origin, the block's origin must go on a multiple of 0.048 um in x and in y to keep the pins on track. The north edge has no pins.
 
-.. list-table:: Pin centres in run closure-1, along the edge from the west corner (south edge) or from the south corner (west and east edges)
+.. list-table:: Pin centres in run release-1, along the edge from the west corner (south edge) or from the south corner (west and east edges)
    :header-rows: 1
    :widths: 28 14 12 12 34
 
@@ -125,7 +125,7 @@ The block's grid runs from rails on M1 and M2 up to straps on M5 to M9 (flow/pdn
      - 21.6
      - 15 straps of each net, the VDD and VSS pins
 
-In the final database of run closure-1 the VDD and VSS pins are the M9 straps, and the abstract shows the M8 straps as pin shapes too. The VSS straps on M9 are centred at x = 6.16 + 21.6k um and the VDD straps at x = 8.56 + 21.6k um (k = 0 to 14). Each runs from y = 2.421 to 123.129 um, so it ends 2.2 to 2.4 um short of the north and south die edges. The M8 straps lie at y = 6.43 + 21.6k um (VSS) and 8.83 + 21.6k um (VDD), k = 0 to 5. The two straps of a pair are 0.8 um apart, and the gap between neighbouring pairs is 17.6 um on both layers.
+In the final database of run release-1 the VDD and VSS pins are the M9 straps, and the abstract shows the M8 straps as pin shapes too. The VSS straps on M9 are centred at x = 6.16 + 21.6k um and the VDD straps at x = 8.56 + 21.6k um (k = 0 to 14). Each runs from y = 2.421 to 123.129 um, so it ends 2.2 to 2.4 um short of the north and south die edges. The M8 straps lie at y = 6.43 + 21.6k um (VSS) and 8.83 + 21.6k um (VDD), k = 0 to 5. The two straps of a pair are 0.8 um apart, and the gap between neighbouring pairs is 17.6 um on both layers.
 
 The chip's grid must meet these rules:
 
@@ -139,9 +139,9 @@ Two arrangements fit. The chip's M9 straps can continue the block's straps (same
 Static IR drop
 ==============
 
-Sign-off computes the static drop of each rail at the power of the bench's workload, at TT and 0.70 V, with every M9 pin held at the supply. In run closure-1 the block drew 77.3 mW, about 110 mA on each rail. Of that, 60.5 mW is the nine SRAMs, counted as their Liberty power plus 3 mW per 256x64 and 5 mW per 256x128, so the power and the drops below are estimates.
+Sign-off computes the static drop of each rail at the power of the bench's workload, at TT and 0.70 V, with every M9 pin held at the supply. In run release-1 the block drew 77.4 mW, about 110 mA on each rail. Of that, 60.5 mW is the nine SRAMs, counted as their Liberty power plus 3 mW per 256x64 and 5 mW per 256x128, so the power and the drops below are estimates.
 
-.. list-table:: Static drop in run closure-1 (estimate)
+.. list-table:: Static drop in run release-1 (estimate)
    :header-rows: 1
    :widths: 10 16 16 30 28
 
@@ -168,9 +168,9 @@ Clocks
 
 The chip supplies one clock. clk_core enters at its pin on the south edge, 3.5 um from the southwest corner, and drives only the tree's root buffer (BUFx24, SLVT) beside the pin. From there the trunk runs east along the south band on M6 and M7. clk_cfg is made inside the block from clk_core (*Discovery-LCE specification*, Clocks).
 
-We measure the insertion delay with the project's own check (scripts/clock_report.tcl) on the final database, with the functional SDC and sign-off's parasitics of each corner. The insertion delay is the latest arrival of the rising edge at every register, with the SDC's 5% late derate, counted from the edge at the input of the BUFx2 that the SDC puts on the pin (in run closure-1, 8.7 ps of the SS figure is that driver). The counts are 12,798 registers on clk_core and 144 on clk_cfg. The SRAM clock pins are fed a few stages early on purpose and are not counted.
+We measure the insertion delay with the project's own check (scripts/clock_report.tcl) on the final database, with the functional SDC and sign-off's parasitics of each corner. The insertion delay is the latest arrival of the rising edge at every register, with the SDC's 5% late derate, counted from the edge at the input of the BUFx2 that the SDC puts on the pin (in run release-1, 8.7 ps of the SS figure is that driver). The counts are 12,798 registers on clk_core and 144 on clk_cfg. The SRAM clock pins are fed a few stages early on purpose and are not counted.
 
-.. list-table:: Insertion delay and skew in run closure-1 (ps)
+.. list-table:: Insertion delay and skew in run release-1 (ps)
    :header-rows: 1
    :widths: 10 12 12 12 12 12 12 12 12
 
@@ -184,41 +184,41 @@ We measure the insertion delay with the project's own check (scripts/clock_repor
      - earliest
      - skew
    * - SS
-     - 343.6
-     - 302.1
-     - 281.2
-     - 62.3
-     - 322.6
-     - 308.3
-     - 300.6
-     - 22.0
+     - 344.0
+     - 304.8
+     - 282.2
+     - 61.8
+     - 323.8
+     - 309.8
+     - 302.6
+     - 21.1
    * - TT
-     - 268.6
-     - 241.2
-     - 226.8
-     - 41.7
-     - 245.9
-     - 236.5
-     - 231.1
-     - 14.8
+     - 275.3
+     - 243.8
+     - 227.9
+     - 47.3
+     - 247.1
+     - 237.8
+     - 232.4
+     - 14.7
    * - FF
-     - 230.3
-     - 208.0
-     - 194.0
-     - 36.3
-     - 202.8
-     - 196.3
-     - 191.4
-     - 11.4
+     - 242.2
+     - 210.6
+     - 197.7
+     - 44.4
+     - 203.9
+     - 197.6
+     - 192.6
+     - 11.3
 
-The limits are 350 ps on clk_core and 420 ps on clk_cfg, with 80 ps of skew in each, at every corner. For balancing the chip's tree, the arrival that matters at the ports is sign-off's mean arrival, which the port budgets count from. It lies midway between the early and late arrival and is averaged over the clock's registers. In run closure-1 it is 280.9, 224.7 and 194.1 ps for clk_core and 285.7, 219.7 and 182.8 ps for clk_cfg, at SS, TT and FF. The registers on port paths lie within 30.1 ps of it on clk_core (limit 50 ps) and within 7.8 ps on clk_cfg (limit 100 ps), both at SS, their worst corner.
+The limits are 350 ps on clk_core and 420 ps on clk_cfg, with 80 ps of skew in each, at every corner. For balancing the chip's tree, the arrival that matters at the ports is sign-off's mean arrival, which the port budgets count from. It lies midway between the early and late arrival and is averaged over the clock's registers. In run release-1 it is 283.4, 227.1 and 196.5 ps for clk_core and 286.9, 220.9 and 184.1 ps for clk_cfg, at SS, TT and FF. The registers on port paths lie within 31.0 ps of it on clk_core (limit 50 ps) and within 7.4 ps on clk_cfg (limit 100 ps), both at SS, their worst corner.
 
 Port timing
 ===========
 
-Every budget counts from the mean clock arrival above, in the functional SDC (flow/constraints/lce_func.sdc). The table gives the part of the period that belongs to the chip. For example, if the chip brings the clock to the pin 280.9 ps (run closure-1, SS) ahead of its own registers, a register of the chip that launches s_axis_tdata has 400 ps from its clock edge to the pins. Every minimum delay is 0, so the chip's side may change right at the mean arrival. The SDC drives every input, the clock included, with a BUFx2_ASAP7_75t_L and loads every output with 10 fF. The last two columns give the block's own worst slack against these budgets.
+Every budget counts from the mean clock arrival above, in the functional SDC (flow/constraints/lce_func.sdc). The table gives the part of the period that belongs to the chip. For example, if the chip brings the clock to the pin 283.4 ps (run release-1, SS) ahead of its own registers, a register of the chip that launches s_axis_tdata has 400 ps from its clock edge to the pins. Every minimum delay is 0, so the chip's side may change right at the mean arrival. The SDC drives every input, the clock included, with a BUFx2_ASAP7_75t_L and loads every output with 10 fF. The last two columns give the block's own worst slack against these budgets.
 
-.. list-table:: Port budgets, with the block's slack in run closure-1
+.. list-table:: Port budgets, with the block's slack in run release-1
    :header-rows: 1
    :widths: 22 30 10 16 11 11
 
@@ -232,61 +232,61 @@ Every budget counts from the mean clock arrival above, in the functional SDC (fl
      - s_axis_tdata, s_axis_tvalid, s_axis_tlast
      - clk_core
      - input 400 ps (40%)
-     - +57.2
-     - +4.8
+     - +41.2
+     - +6.7
    * - Latent stream ready
      - s_axis_tready
      - clk_core
      - output 400 ps (40%)
-     - +41.5
-     - +103.1
+     - +32.7
+     - +116.6
    * - Byte stream out
      - m_axis_tdata, m_axis_tdest, m_axis_tvalid, m_axis_tlast
      - clk_core
      - output 500 ps (50%)
-     - +36.0
-     - +51.6
+     - +21.7
+     - +51.7
    * - Byte stream ready
      - m_axis_tready
      - clk_core
      - input 500 ps (50%)
-     - +55.2
-     - +14.5
+     - +55.4
+     - +16.0
    * - AXI4-Lite in
      - s_axil_awaddr, awvalid, wdata, wvalid, bready, araddr, arvalid, rready
      - clk_cfg
      - input 1,100 ps (55% of 2.0 ns)
-     - +347.3
-     - +15.1
+     - +355.9
+     - +15.7
    * - AXI4-Lite out
      - s_axil_awready, wready, bresp, bvalid, arready, rdata, rresp, rvalid
      - clk_cfg
      - output 1,100 ps (55%)
-     - +609.3
-     - +51.8
+     - +613.1
+     - +51.7
    * - Phase
      - cfg_phase
      - clk_core
      - output 500 ps (50%)
-     - +253.9
-     - +83.7
+     - +252.4
+     - +90.1
    * - Scan data
      - scan_in
      - clk_core
      - input 500 ps (50%)
-     - +211.2
-     - +10.1
+     - +217.3
+     - +13.9
    * - Scan data
      - scan_out
      - clk_core
      - output 500 ps (50%)
-     - +49.1
-     - +72.8
+     - +18.3
+     - +72.5
    * - Resets
      - rst_core_n, rst_cfg_n
      - none
      - none, asynchronous (the block bounds its own wire to the first synchronizer stage to 1,000 ps)
-     - +800.7
+     - +804.4
      -
 
 The scan data ports carry nothing in the functional mode, and their budget only keeps those paths timed. In the shift mode (flow/constraints/lce_shift.sdc, 10 ns) every port has 4.0 ns (40%) each way, the reset pins included, because they act directly there.
@@ -372,7 +372,7 @@ The block has 16 scan chains, scan_in[i] to scan_out[i], stitched after the cloc
 
 The kit's scan flop has only an inverted output, so every register inverts the data, and a chain of odd length inverts from scan_in to scan_out. The four synchronizer flops are on no chain. The chain list is written by the flow to build/lce/4_scan_chains.txt.
 
-.. list-table:: Chains in run closure-1
+.. list-table:: Chains in run release-1
    :header-rows: 1
    :widths: 20 20 30 30
 
@@ -393,14 +393,14 @@ The kit's scan flop has only an inverted output, so every register inverts the d
      - 853 each
      - inverted
 
-The longest chain takes 853 shift cycles to load. In run closure-1 the project's own check (scripts/scan_shift.sh) shifted all 16 chains of the final netlist in 1,109 cycles of a 10 ns clock without a wrong bit. Capture was not simulated, and the project generates no test patterns.
+The longest chain takes 853 shift cycles to load. In run release-1 the project's own check (scripts/scan_shift.sh) shifted all 16 chains of the final netlist in 1,109 cycles of a 10 ns clock without a wrong bit. Capture was not simulated, and the project generates no test patterns.
 
 Loop-path slack
 ===============
 
 The quantizer loop of each lane and the two-cycle state update of each coder are the paths that the clock's arrival from one corner bears on most. The project's own check (scripts/loop_slack.tcl) times them on the final database with sign-off's parasitics of each corner. The quantizer loop ends on the lane's q register, the first coder cycle ends on the carry-save registers of the two products, and the second starts from them. No loop passes through an SRAM.
 
-.. list-table:: Worst slack in run closure-1, lowest to highest over the lanes and coders (ps)
+.. list-table:: Worst slack in run release-1, lowest to highest over the lanes and coders (ps)
    :header-rows: 1
    :widths: 28 12 12 12 12 12
 
@@ -411,35 +411,35 @@ The quantizer loop of each lane and the two-cycle state update of each coder are
      - Hold, SS
      - Hold, FF
    * - Quantizer loop (4)
-     - +130.9 to +163.0
-     - +381.7 to +404.0
-     - +520.8 to +535.8
-     - +80.7 to +96.6
-     - +35.6 to +45.5
+     - +127.0 to +164.8
+     - +382.9 to +406.1
+     - +520.8 to +537.9
+     - +72.3 to +96.1
+     - +27.6 to +45.4
    * - Coder update, cycle 1 (8)
-     - +7.2 to +51.5
-     - +265.2 to +304.3
-     - +394.1 to +448.7
-     - +39.3 to +60.8
-     - +14.2 to +25.9
+     - +9.6 to +54.9
+     - +263.9 to +299.7
+     - +389.2 to +447.8
+     - +40.6 to +60.2
+     - +15.1 to +25.6
    * - Coder update, cycle 2 (8)
-     - +23.3 to +83.6
-     - +296.5 to +350.0
-     - +447.4 to +499.7
-     - +48.4 to +95.5
-     - +14.7 to +48.2
+     - +38.8 to +85.0
+     - +313.7 to +352.6
+     - +465.5 to +500.8
+     - +50.6 to +97.6
+     - +16.1 to +49.1
 
-Every path and register of each group is in runs/closure_1_loop_slack.txt. Hold at TT is not part of this check.
+Every path and register of each group is in runs/release_1_loop_slack.txt. Hold at TT is not part of this check.
 
 What rests on the SRAM views
 ============================
 
 The kit's SRAM views are typical only, and sign-off reads them at every corner with a 10% derate on their cell delays. Two kinds of figure are therefore estimates:
 
-- The timing of every path that starts or ends at an SRAM pin. In run closure-1 the smallest margin at an SRAM pin is the hold of lane 2's CDF SRAM write data at FF (+9.4 ps), and the smallest setup margin is +211.1 ps, into the output FIFO's address at SS.
-- The block's power and IR drop, because 60.5 mW of its 77.3 mW in run closure-1 is the SRAMs.
+- The timing of every path that starts or ends at an SRAM pin. In run release-1 the smallest margin at an SRAM pin is the hold of lane 2's CDF SRAM write data at FF (+9.5 ps), and the smallest setup margin is +257.0 ps, into the output FIFO's address at SS.
+- The block's power and IR drop, because 60.5 mW of its 77.4 mW in run release-1 is the SRAMs.
 
-Sign-off's worst setup (+4.9 ps at SS) and hold (+1.6 ps at FF) in run closure-1 are on register paths in lanes 2 and 1 that touch no SRAM, and so are the loop paths above. A one-off timing query of run closure-1's final database in the functional mode, which is not among the project's checks, found no path between a port and an SRAM pin, so the port budgets and the ports' arcs in the Liberty models do not rest on the SRAM views either.
+Sign-off's worst setup (+9.6 ps at SS) and hold (+1.9 ps at FF) in run release-1 are on register paths of lane 1 that touch no SRAM that touch no SRAM, and so are the loop paths above. A one-off timing query of run closure-1's final database in the functional mode, which is not among the project's checks, found no path between a port and an SRAM pin, so the port budgets and the ports' arcs in the Liberty models do not rest on the SRAM views either.
 
 The kit has no layout for the SRAMs either, so lce.gds holds them as empty cells (fakeram_256x64 and fakeram_256x128), and the chip's GDS inherits that gap.
 

@@ -1,6 +1,6 @@
-=================
+==================
 Discovery-LCE runs
-=================
+==================
 
 One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, the SDC's uncertainty,
 scan flops and clock gates in, ideal clocks and parasitics estimated from placement, unless the row says otherwise.
@@ -141,3 +141,23 @@ include SRAM timing rest on their typical-only views and are estimates.
      - 0 (sign-off drc and routing)
      - 12,555
      - closure_1.rst, Clean rebuild (96 minutes from an empty build folder; routing did not repeat closure-1's exactly on twelve threads)
+   * - release-1a
+     - whole sign-off, all but rebuilt (views not yet committed)
+     - 419c05b to 8af49e1
+     - +9.6 (SS)
+     - 0.0
+     - +1.9 (FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 12,557
+     - release_1.rst (no mirroring after hold repair, views and their check, RVT fill and a second ECO round after one hold buffer; the committed views)
+   * - release-1
+     - clean clone, make signoff with the release bars
+     - 8af49e1
+     - +9.6 (SS)
+     - 0.0
+     - +1.9 (FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 12,557
+     - release_1.rst, Run release-1 (140 minutes from an empty build folder; SIGNOFF PASS with the release bars, 30 passed; identical to release-1a from the clock stage on (clock-stage databases, routed and final DEFs, views))
