@@ -38,7 +38,7 @@ The sign-off verdicts, the own checks and the view checks are in runs/release_1.
 
 ## Release 1.0
 
-Release 1.0 is commit 8af49e1. It carries the RTL (frozen at 616f361), the flow that rebuilds the block from it, the hand-off views under views/ and the integration notes (doc/integration.rst). Its records (this README's figures, runs/release_1.rst) were committed after it and change no build input.
+Release 1.0 is commit 8af49e1. It carries the RTL (frozen at 616f361), the flow that rebuilds the block from it, the hand-off views under views/ and the integration notes (doc/integration.rst). Its records (this README's figures, the release run's figures in the integration notes, runs/release_1.rst) were committed after it and change no build input.
 
 - `signoff run signoff/lce.toml --release`, inside `make signoff SIGNOFF_FLAGS=--release` on the clean clone: `SIGNOFF PASS lce: 30 passed; not applicable: frozen, antenna, levels, faults`. signoff/pending is empty.
 - The clean clone rebuilt the committed views: the LEF is byte for byte the committed one, and each of the four Liberty models has no entry that differs from its committed copy (sign-off's rebuilt check, 5 of 5).
