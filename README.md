@@ -87,7 +87,7 @@ model/lce_model.py is the bit-exact encoder and the decoder of the block's byte 
 make ci
 ```
 
-This runs Verilator lint, the unit benches, the reference model's tests, the formal proofs (the divider's closure, and the equivalence of mutants 30 and 106), the mutant kills (tests/mutants/run.sh: the range coder's bench must fail on mutants 90 and 101 and pass on the RTL), and then side by side the function checks of the sign-off command (`signoff run signoff/lce.toml --only lock,design,bench,coverage,mutants`) and the flow through placement (synthesis, floorplan, scan, placement, `scripts/check_floorplan.tcl`, and `signoff run signoff/lce.toml --early` on the placed database). `.ci/run` calls it on a clean checkout. It took 30 minutes on a clean checkout at nice 10 beside a routing run on twelve threads (22.5 minutes alone before the mutant kills and the two proofs were added).
+This runs Verilator lint, the unit benches, the reference model's tests, the formal proofs (the divider's closure, and the equivalence of mutants 30 and 106), the mutant kills (tests/mutants/run.sh: the range coder's bench must fail on mutants 90 and 101 and pass on the RTL), and then side by side the function checks of the sign-off command (`signoff run signoff/lce.toml --only lock,design,bench,coverage,mutants`) and the flow through placement (synthesis, floorplan, scan, placement, `scripts/check_floorplan.tcl`, and `signoff run signoff/lce.toml --early` on the placed database). `.ci/run` calls it on a clean checkout. It took 1,470 s (24.5 minutes) on a clean checkout with an empty HOME at commit 950c3a0, with the machine otherwise idle.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco` (threshold swaps one corner a session on the routed database, hold buffers where swaps leave a miss, and a second round of swaps on the buffered database), `make finish` (fill, final database and GDS), `make views` (hand-off views and their check), `make function`, `make vectors`, `make own-checks` (the project's own sign-off scripts on the final database) and `make signoff`. A stage reruns when the content of its inputs or its command changes (flow/stamp.py keeps a hash beside each output), so `build/` can be kept between runs. OpenROAD runs on four threads before routing and twelve from routing on, whatever THREADS is, because results repeat only at a fixed count. tests/cases/bench_faults/run.sh plants five output-path faults in copies of the RTL and sees the bench catch each (about 4 minutes, outside CI).
 
