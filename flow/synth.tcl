@@ -126,9 +126,13 @@ setundef -zero
 abc -script $abc_script {*}$abc_libs {*}$abc_dont_use -constr $constraints -D $core_period
 
 # Clean-up and ties
+# One tie cell for each constant bit, so that the placer puts each beside its load. A single tie cell for the whole
+# block (hilomap -singleton) drove every constant output's port buffer along the south edge, and its net's slew reached
+# 0.33 ns at those buffers, over the limit of 0.32 (run 1g1-b, electrical check). The clock gates' ties are removed
+# again at the scan step, when their SE pins move to scan_en.
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$tag H -locell TIELOx1_ASAP7_75t_$tag L
+hilomap -hicell TIEHIx1_ASAP7_75t_$tag H -locell TIELOx1_ASAP7_75t_$tag L
 insbuf -buf BUFx2_ASAP7_75t_$tag A Y
 opt_clean -purge
 

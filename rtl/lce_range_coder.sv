@@ -85,7 +85,9 @@ module lce_range_coder (
   // coder state
   // Low and range are stored as the second cycle adds them. Their byte shift is kept in one-hot selects (no shift,
   // one byte, two bytes, and for the operand the bypass value), each in several copies so that no select drives
-  // more than about sixteen mux bits.
+  // more than about sixteen mux bits. The two bypass operand selects are separate registers: as bits of one vector with
+  // the same next state, Yosys's wreduce folds the upper bit into the lower (a sign extension), leaving one flop where
+  // the RTL has two.
   logic [32:0] low_raw_q;
   logic [31:0] range_raw_q;
   logic [7:0]  cache_q;
@@ -97,7 +99,8 @@ module lce_range_coder (
   logic [3:0]  range_sel_q;
   logic [3:0]  cdf_operand_sel_q [2];
   logic [3:0]  freq_operand_sel_q [2];
-  logic [1:0]  bypass_operand_q;
+  logic        bypass_operand_cdf_q;
+  logic        bypass_operand_freq_q;
 
   // step between its cycles
   logic        step_valid_q;
@@ -196,8 +199,8 @@ module lce_range_coder (
   end
 
   assign cdf_live = ~flush & ~issue_flush_q;
-  assign mult_cdf = bypass_operand_q[0] ? range_raw_q[15:0] : (cdf & {16{cdf_live}});
-  assign mult_freq = bypass_operand_q[1] ? range_raw_q[31:16] : freq;
+  assign mult_cdf = bypass_operand_cdf_q ? range_raw_q[15:0] : (cdf & {16{cdf_live}});
+  assign mult_freq = bypass_operand_freq_q ? range_raw_q[31:16] : freq;
 
   // radix-4 Booth digits of each operand
   logic [18:0] cdf_operand_ext;
@@ -421,8 +424,9 @@ module lce_range_coder (
       low_sel_copy_q[k] <= low_sel_next;
       cdf_operand_sel_q[k] <= range_sel_next;
       freq_operand_sel_q[k] <= range_sel_next;
-      bypass_operand_q[k] <= range_sel_next[3];
     end
+    bypass_operand_cdf_q <= range_sel_next[3];
+    bypass_operand_freq_q <= range_sel_next[3];
     if (rst_core) begin
       low_raw_q <= 33'd0;
     end else if (final_go) begin

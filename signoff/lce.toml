@@ -1,5 +1,6 @@
 # Sign-off configuration of lce, following the implementation
-include = "signoff/lce.limits.toml"
+# The locked limits, and the settings that differ between the grades
+include = ["signoff/lce.limits.toml", "signoff/lce_grade$grade.toml"]
 design = "design.json"
 
 # Speed grades of one layout: lce at 1.0 GHz, and lce-1g1 (-D grade=-1g1) at 1.1 GHz
