@@ -339,3 +339,35 @@ each corner with its own extraction, are runs/grade_1g1_loop_slack_lce.txt and
 runs/grade_1g1_loop_slack_1g1.txt. Scan shift passed through all 16 chains in 1,126 cycles, the
 four-state reset simulation on the RTL, synthesized and final netlists, SLVT 2.09%, outline 2.5000.
 runs/signoff.csv holds run 1g1-b's figures of both names.
+
+Causes of run 1g1-b's misses
+----------------------------
+
+rtl. Each coder holds two copies of its bypass operand select, one for the cdf product's multiplier
+mux and one for the freq product's, declared as one 2-bit vector whose bits take the same next state.
+Yosys's ``wreduce`` (run inside ``synth -run coarse:fine``) reads the upper bit as a sign extension of
+the lower and folds the vector to one flop, although synthesis marks every register ``keep``; the keep
+attribute stops the removal of a register, not the narrowing of its width. The freq product's multiplier
+then reads ``bypass_operand_q[0]``, while the RTL reads ``bypass_operand_q[1]``. Sign-off compares each
+register's next state from matched registers taken as free inputs, so the two copies, equal in every
+reachable state, are independent there, and every bit of the freq product's carry-save pair
+(range_sum_q, range_carry_q) whose cone reaches the select differed: 472 registers, 59 in each coder.
+The fold also undid the copy's purpose, which was to halve the fanout of that select.
+
+The registers found by comparing Yosys's flop bits before and after its coarse pass on the whole design
+(a script outside the repository): ``wreduce`` is the one pass that moves a flop bit of the RTL onto
+another flop, 8 bits in all, one in each coder. The other names that leave a flop there are the unread
+bypass select of each operand's upper byte (``cdf_operand_sel_q[3]``, ``freq_operand_sel_q[3]``) and
+the carry-save pairs' constant bit 0, removed as unloaded or constant. With the two selects declared as
+separate registers (commit 0cfadbe), the same comparison finds no flop that carries two of the RTL's
+flop bits. Sign-off's rtl check itself runs in the next whole run.
+
+electrical. ``hilomap -singleton`` gave the block one TIELOx1, whose net reached every constant output's
+port buffer along the south edge; once the clock gates' SE pins move to scan_en at the scan step, those
+buffers are its only loads. Synthesis now gives each constant bit its own tie cell, so each lies beside
+its load (commit 0cfadbe).
+
+power and ir (lce-1g1). signoff/lce.toml includes ``signoff/lce_grade$grade.toml``: the file of lce-1g1
+sets power.workload to ``test=workload +period_ns=0.909``, and the file of lce sets nothing, so lce's
+power run is unchanged. The bench reads the first ``+period_ns`` on its command line, ahead of the one
+that sign-off appends.
