@@ -371,3 +371,179 @@ power and ir (lce-1g1). signoff/lce.toml includes ``signoff/lce_grade$grade.toml
 sets power.workload to ``test=workload +period_ns=0.909``, and the file of lce sets nothing, so lce's
 power run is unchanged. The bench reads the first ``+period_ns`` on its command line, ahead of the one
 that sign-off appends.
+
+Run 1g1-c
+=========
+
+Run 1g1-c built commit 0cfadbe from a clean clone with an empty build folder and an empty HOME
+(``make THREADS=12 signoff``, both names side by side with ``--record``), in 101 minutes from synthesis
+to the views and 35 more for sign-off. Synthesis gave 85,186 cells; the floorplan held release 1.0's
+outline at a starting utilization of 54.17%. The stages' own reports, clk_core at 909 ps:
+
+.. list-table:: Worst clk_core slack through run 1g1-c's stages, SS (ps)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Stage
+     - Setup
+     - Hold (FF)
+   * - After the tree, estimated parasitics
+     - -0.6 (2 ends)
+     - +9.9 (SS)
+   * - Global route
+     - +0.1
+     - +10.0
+   * - Detailed route, extracted
+     - +7.9
+     - not reported
+   * - ECO, as sign-off times it, before its swaps
+     - -3.5 (1 end)
+     - -11.6 (19 ends)
+   * - ECO, after 10 setup and 45 hold swaps
+     - +9.0
+     - -0.4 (1 end)
+   * - Sign-off, after 2 hold buffers
+     - +9.6
+     - +1.6
+
+The hold-buffer session routed its 2 buffers in 10 minutes without DRT-1231. Sign-off of both names:
+
+.. code-block:: text
+
+   SIGNOFF FAIL lce (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+   figures: ... synth_cells=85186 cell_area_um2=12588 wire_length_um=4.7743e+05 power_mw=78.293 period_ns=1 setup_slack_ns=0.10058 hold_slack_ns=0.001575
+   SIGNOFF FAIL lce-1g1 (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+   figures: ... synth_cells=85186 cell_area_um2=12588 wire_length_um=4.7743e+05 power_mw=82.44 period_ns=0.909 setup_slack_ns=0.009584 hold_slack_ns=0.001575
+
+   PASS  rtl          6 of 6 items passed
+   PASS  electrical   (no pin over the slew limit)
+   lce-1g1 power total: 82.44 mW on the run test=workload +period_ns=0.909, mode func, corner TT
+   lce-1g1 ir drop/VDD: 0.89671 % (at most 2), 6.28 mV; drop/VSS: 0.93243 % (at most 2), 6.53 mV
+
+rebuilt compared the views of run 1g1-b, still committed; the views of run 1g1-c are committed after it,
+and the run that built them again is the release run below.
+
+.. list-table:: Before and after: run 1g1-b against run 1g1-c
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Run 1g1-b (9450598)
+     - Run 1g1-c (0cfadbe)
+   * - rtl (both names)
+     - 472 registers differ
+     - pass, 6 of 6
+   * - electrical (both names)
+     - 1 pin at 0.327 to 0.332 ns
+     - pass
+   * - lce-1g1 power, ir
+     - not measured (workload at 1 ns)
+     - 82.44 mW; 0.90% VDD, 0.93% VSS
+   * - Setup SS, lce / lce-1g1
+     - +92.8 / +1.8
+     - +100.6 / +9.6
+   * - Setup TT, lce / lce-1g1
+     - +153.5 / +62.5
+     - +177.2 / +86.2
+   * - Setup FF, lce / lce-1g1
+     - +184.6 / +93.6
+     - +214.2 / +123.2
+   * - Hold SS / TT / FF
+     - +8.6 / +4.7 / +1.5
+     - +14.9 / +9.5 / +1.6
+   * - Coder cycle 1, cycle 2, quantizer loop at SS, 909 ps
+     - +7.9, +34.6, +39.2
+     - +16.2, +25.8, +16.0
+   * - clk_core insertion / skew, SS
+     - 339.6 / 65.6
+     - 335.8 / 59.3
+   * - Hold buffers of the ECO
+     - 1, after a DRT-1231 retry
+     - 2, no retry
+
+The port groups at both grades (``scripts/slack_survey.tcl`` on the final database, each corner's
+extraction; runs/grade_1g1_port_slack.txt):
+
+.. list-table:: Port-group slack of run 1g1-c (ps)
+   :header-rows: 1
+   :widths: 30 17 17 17
+
+   * - Group
+     - Setup SS, 1,000 ps
+     - Setup SS, 909 ps
+     - Hold FF
+   * - Latent stream in
+     - +100.0
+     - +9.0
+     - +10.1
+   * - s_axis_tready
+     - +126.2
+     - +35.2
+     - +127.2
+   * - Byte stream out
+     - +110.0
+     - +19.0
+     - +56.9
+   * - m_axis_tready
+     - +102.4
+     - +11.4
+     - +40.3
+   * - cfg_phase
+     - +264.6
+     - +173.6
+     - +77.8
+   * - scan_in, scan_out
+     - +206.6, +286.4
+     - +115.6, +195.4
+     - +22.2, +47.2
+   * - AXI4-Lite in, out (clk_cfg)
+     - +344.5, +632.4
+     - +162.5, +450.4
+     - +6.6, +48.4
+   * - SRAM read; write and address
+     - +630.7; +173.4
+     - +539.7; +82.4
+     - +111.0; +10.1
+
+The own checks ran at the end of ``make signoff`` and all passed: outline 2.5000, SLVT 1.84% of 85,862
+cells, clk_core insertion and skew 335.8 / 59.3 ps at SS, 273.6 / 49.9 at TT and 242.5 / 48.0 at FF,
+clk_cfg 321.3 / 27.8, 246.4 / 20.0 and 205.1 / 16.0 ps, scan shift through all 16 chains in 1,127
+cycles, and the four-state reset simulation on the RTL, synthesized and final netlists. Loop-path slack,
+worst over lanes and coders, each corner with its own extraction (runs/grade_1g1_loop_slack_lce.txt and
+runs/grade_1g1_loop_slack_1g1.txt):
+
+.. list-table:: Loop-path slack of run 1g1-c (ps)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Group
+     - lce SS
+     - lce TT
+     - lce FF
+     - lce-1g1 SS
+     - lce-1g1 TT
+     - lce-1g1 FF
+   * - Quantizer loop (4)
+     - +107.0
+     - +361.1
+     - +501.9
+     - +16.0
+     - +270.1
+     - +410.9
+   * - Coder cycle 1 (8)
+     - +107.2
+     - +360.9
+     - +491.1
+     - +16.2
+     - +269.9
+     - +400.1
+   * - Coder cycle 2 (8)
+     - +116.8
+     - +379.0
+     - +523.7
+     - +25.8
+     - +288.0
+     - +432.7
+
+Hold of the loop paths is at least +35.8 ps at SS and +10.2 ps at FF. The worst path of each mode,
+corner and check of both names is in runs/grade_1g1_paths_lce.txt and runs/grade_1g1_paths_lce-1g1.txt.

@@ -201,3 +201,13 @@ include SRAM timing rest on their typical-only views and are estimates.
      - 0 (sign-off drc and routing)
      - 12,545
      - grade_1g1.rst, Run 1g1-b (SIGNOFF FAIL at both grades on rtl, electrical and rebuilt, and on power and ir at 909 ps)
+   * - 1g1-c
+     - clean clone, make signoff (both names side by side)
+     - 0cfadbe
+     - +9.6 (SS, 909 ps); +100.6 (SS, 1,000 ps)
+     - 0.0
+     - +1.6 (FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 12,588
+     - grade_1g1.rst, Run 1g1-c (SIGNOFF FAIL at both grades on rebuilt alone; every own check passed)
