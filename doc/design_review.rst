@@ -203,7 +203,10 @@ findings. runs/grade_1g1.rst gives the survey and the runs.
        cycle after the adds, and one more cycle for a bypass step's range shift (commit f3511f7).
      - Trial 1g1-t1: both coder cycles at least +40.5 ps at SS on the placed database. Locked bench
        15 of 15, 1,803 latents per 1,000 cycles (1,809 before). Run 1g1-b: sign-off's setup at 909 ps
-       +1.8 ps at SS. Still open: sign-off's rtl check on the coders' carry-save pairs.
+       +1.8 ps at SS, and sign-off's rtl check failed on the freq product's carry-save pairs, because
+       synthesis folded the two bypass operand selects into one flop; they are separate registers since
+       commit 0cfadbe. Run 1g1-c: rtl passes, setup +9.6 ps at SS at 909 ps, coder cycles at least
+       +16.2 ps.
    * - G2
      - Every clk_core port path loses 91 ps at 909 ps. The survey found the latent stream's input,
        s_axis_tready, the byte stream, m_axis_tready and scan_out failing by 36 to 72 ps.
@@ -211,13 +214,14 @@ findings. runs/grade_1g1.rst gives the survey and the runs.
        the flops' (commit 6649c14). Scan chains end by their scan_out pins (commit 7e822d7). The two
        ready and valid outputs gated by the core reset were left as they are; a local copy of the
        synchronizer's last stage failed sign-off's crossing check.
-     - Run 1g1-b: every setup check passes at 909 ps in sign-off (runs/grade_1g1.rst). The reset-gated
-       outputs stay open as listed in the README.
+     - Runs 1g1-b and 1g1-c: every setup check passes at 909 ps in sign-off; in run 1g1-c the port
+       groups read +9.0 ps (latent stream in) to +35.2 ps (s_axis_tready) at SS (runs/grade_1g1.rst).
+       The reset-gated outputs stay as they are, listed in the README.
    * - G3
      - One more row step of the die goes over the locked die-area goal.
      - The floorplan holds release 1.0's 447 rows and 313.2 x 125.28 um and stops when the starting
        utilization leaves 53 to 55%.
-     - Trial 1g1-t1 at 53.88%, run 1g1-b at 54.09%; a netlist with 1,000 extra BUFx24 cells stops the floorplan at 55.26%. Sign-off's die-area goal.
+     - Trial 1g1-t1 at 53.88%, run 1g1-b at 54.09%, run 1g1-c at 54.17%; a netlist with 1,000 extra BUFx24 cells stops the floorplan at 55.26%. Sign-off's die-area goal.
    * - G4
      - The locked pending row ``*`` would let a function check be listed as open.
      - No function check of either name is listed in signoff/pending. The coder's mutant kills were

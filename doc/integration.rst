@@ -222,7 +222,11 @@ still marks every other clk_core cycle and the AXI4-Lite master keeps its two-cy
 budgets below are the same in picoseconds at both grades, so the block's own slack on every clk_core port
 is 91 ps smaller at 1.1 GHz. Insertion delay and hold do not depend on the period.
 
-.. list-table:: Worst slack of run 1g1-b by grade, sign-off (ps)
+The figures of this section are from run 1g1-c (commit 0cfadbe, runs/grade_1g1.rst), both grades timed
+on its one final database with sign-off's extraction of each corner. Figures through the SRAMs rest on
+their typical-only views and are estimates.
+
+.. list-table:: Worst slack of run 1g1-c by grade, sign-off (ps)
    :header-rows: 1
    :widths: 30 14 14 14 14
 
@@ -232,19 +236,110 @@ is 91 ps smaller at 1.1 GHz. Insertion delay and hold do not depend on the perio
      - Setup FF
      - Hold FF
    * - 1.0 GHz (lce)
-     - +92.8
-     - +153.5
-     - +184.6
-     - +1.5
+     - +100.6
+     - +177.2
+     - +214.2
+     - +1.6
    * - 1.1 GHz (lce-1g1)
-     - +1.8
-     - +62.5
-     - +93.6
-     - +1.5
+     - +9.6
+     - +86.2
+     - +123.2
+     - +1.6
 
-Run 1g1-b drew 78.3 mW at the workload at 1.0 GHz (TT). Its power at 1.1 GHz, and so the IR drop that
-bounds both grades, was not measured yet. The other tables of these notes are run release-1's, from
-release 1.0, until a run of release 1.1 signs off.
+The block's own slack against the port budgets of the next section, at each grade (``scripts/slack_survey.tcl``
+on the final database; hold is the same at both grades):
+
+.. list-table:: Port-group slack of run 1g1-c by grade (ps)
+   :header-rows: 1
+   :widths: 34 20 20 16
+
+   * - Ports
+     - Setup SS, 1.0 GHz
+     - Setup SS, 1.1 GHz
+     - Hold FF
+   * - s_axis_tdata, s_axis_tvalid, s_axis_tlast
+     - +100.0
+     - +9.0
+     - +10.1
+   * - s_axis_tready
+     - +126.2
+     - +35.2
+     - +127.2
+   * - m_axis_tdata, m_axis_tdest, m_axis_tvalid, m_axis_tlast
+     - +110.0
+     - +19.0
+     - +56.9
+   * - m_axis_tready
+     - +102.4
+     - +11.4
+     - +40.3
+   * - cfg_phase
+     - +264.6
+     - +173.6
+     - +77.8
+   * - scan_in, scan_out
+     - +206.6, +286.4
+     - +115.6, +195.4
+     - +22.2, +47.2
+   * - AXI4-Lite inputs, outputs (clk_cfg at 500 and 550 MHz)
+     - +344.5, +632.4
+     - +162.5, +450.4
+     - +6.6, +48.4
+
+.. list-table:: Insertion delay and skew of run 1g1-c, both grades (ps)
+   :header-rows: 1
+   :widths: 20 20 20 20
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - clk_core (13,062 registers)
+     - 335.8 / 59.3
+     - 273.6 / 49.9
+     - 242.5 / 48.0
+   * - clk_cfg (144 registers)
+     - 321.3 / 27.8
+     - 246.4 / 20.0
+     - 205.1 / 16.0
+
+.. list-table:: Loop-path slack of run 1g1-c, worst over lanes and coders (ps)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Group
+     - 1.0 GHz SS
+     - 1.0 GHz TT
+     - 1.0 GHz FF
+     - 1.1 GHz SS
+     - 1.1 GHz TT
+     - 1.1 GHz FF
+   * - Quantizer loop (4)
+     - +107.0
+     - +361.1
+     - +501.9
+     - +16.0
+     - +270.1
+     - +410.9
+   * - Coder cycle 1 (8)
+     - +107.2
+     - +360.9
+     - +491.1
+     - +16.2
+     - +269.9
+     - +400.1
+   * - Coder cycle 2 (8)
+     - +116.8
+     - +379.0
+     - +523.7
+     - +25.8
+     - +288.0
+     - +432.7
+
+At the bench's workload (TT), run 1g1-c drew 78.29 mW at 1.0 GHz and 82.44 mW at 1.1 GHz (estimates, since
+the SRAMs' share rests on their Liberty power and the specification's figures). The static drop at the
+1.1 GHz workload's power, which bounds both grades, was 0.90% on VDD (6.28 mV) and 0.93% on VSS (6.53 mV),
+against 0.83% and 0.86% at 1.0 GHz. The other tables of these notes are run release-1's, from release 1.0.
 
 Port timing
 ===========
