@@ -4,37 +4,37 @@ Discovery-LCE is the latent quantizer and range encoder of the camera SoC's lear
 
 ![Routed layout](runs/final.png)
 
-The picture is the routed design of run 1g1-b (macros dark grey, standard cells coloured by unit, decaps and fill left out, pins red); see runs/grade_1g1.rst.
+The picture is the routed design of run 1g1-c (macros dark grey, standard cells coloured by unit, decaps and fill left out, pins red); see runs/grade_1g1.rst.
 
-**Status: release 1.1 candidate, not yet signed off. Release 1.0 stays the signed-off design.** Run 1g1-b built commit 9450598 from a clean clone with an empty build folder and an empty HOME (`make THREADS=12 signoff`, with `--record`). Every timing check passed at both grades (setup +92.8 ps at 1.0 GHz and +1.8 ps at 1.1 GHz at SS, hold +1.5 ps at FF), but both runs say SIGNOFF FAIL: `lce` on rtl, electrical and rebuilt (25 passed), `lce-1g1` also on power and ir (23 passed). The open items below give each cause. The views were rebuilt after a fix to flow/views.py (commit dbbe8d5) and are committed from this run. Release 1.0 (commit 8af49e1, run release-1) stays signed off at the 1.0 GHz grade with the release bars. Figures through the SRAMs rest on their typical-only views and are estimates.
+**Status: release 1.1 candidate. Release 1.0 stays the signed-off design until the release run below says SIGNOFF PASS for both names.** Run 1g1-c built commit 0cfadbe from a clean clone with an empty build folder and an empty HOME (`make THREADS=12 signoff`, both names with `--record`). Both names passed every sign-off check but rebuilt, which compared the previous run's committed views: `SIGNOFF FAIL lce: 27 passed; failed: rebuilt` and the same for `lce-1g1`. Every own check passed. Its views and runs/signoff.csv are committed (commit b100c42), and the release run rebuilds the block from a clean clone of that commit with `SIGNOFF_FLAGS=--release` (runs/grade_1g1.rst, Release run). Release 1.0 (commit 8af49e1, run release-1) is signed off at the 1.0 GHz grade with the release bars. Figures through the SRAMs rest on their typical-only views and are estimates.
 
 ## Targets and results
 
-Figures of run 1g1-b at commit 9450598 (runs/grade_1g1.rst), both grades timed on the same final database, and of run release-1 at commit 8af49e1 for comparison (runs/release_1.rst). Timing is with 5% OCV and the SDC's uncertainty, on sign-off's extracted parasitics, each corner timed alone. Figures that include the SRAMs rest on their typical-only timing views and are estimates.
+Figures of run 1g1-c at commit 0cfadbe (runs/grade_1g1.rst), both grades timed on the same final database, and of run release-1 at commit 8af49e1 for comparison (runs/release_1.rst). Timing is with 5% OCV and the SDC's uncertainty, on sign-off's extracted parasitics, each corner timed alone. Figures that include the SRAMs rest on their typical-only timing views and are estimates.
 
-| Target | Limit | lce, 1.0 GHz (run 1g1-b) | lce-1g1, 1.1 GHz (run 1g1-b) | Release 1.0 (run release-1) |
+| Target | Limit | lce, 1.0 GHz (run 1g1-c) | lce-1g1, 1.1 GHz (run 1g1-c) | Release 1.0 (run release-1) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 passed; failed rtl, electrical, rebuilt | SIGNOFF FAIL, 23 passed; failed rtl, power, ir, electrical, rebuilt | SIGNOFF PASS with the release bars, 30 passed |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed; failed rebuilt (previous run's views committed) | SIGNOFF FAIL, 27 passed; failed rebuilt (the same) | SIGNOFF PASS with the release bars, 30 passed |
 | Throughput (bench workload) | at least 1,490 latents per 1,000 cycles | 1,803 | 1,803 (2.0 G latents/s) | 1,809 |
 | Die area (locked goal) | at most 39,300 um2 | 39,237.7 um2 (313.2 x 125.28 um) | the same layout | 39,237.7 um2 |
-| clk_core setup, routed | not negative | +92.8 ps at SS, +153.5 at TT, +184.6 at FF | +1.8 ps at SS, +62.5 at TT, +93.6 at FF | +9.6 ps at SS |
-| Hold, routed | not negative | +8.6 ps at SS, +4.7 at TT, +1.5 at FF, in both modes | the same (hold does not depend on the period) | +1.9 ps at FF |
-| clk_cfg setup, routed | not negative | pass (sign-off slack check, 36 of 36) | pass (sign-off slack check, 36 of 36) | +216.9 ps at SS |
-| Cells | about 50,000 planned, 100,000 ceiling | 84,931 synthesized; 85,617 routed with 749 hold buffers (routing stage) | the same layout | 84,434 synthesized, 85,903 placed |
-| Utilization | 54% at the floorplan, die held | 54.09% at the floorplan; 58.55% routed | the same layout | 54.15% before taps; 58.58% routed |
+| clk_core setup, routed | not negative | +100.6 ps at SS, +177.2 at TT, +214.2 at FF | +9.6 ps at SS, +86.2 at TT, +123.2 at FF | +9.6 ps at SS |
+| Hold, routed | not negative | +14.9 ps at SS, +9.5 at TT, +1.6 at FF, in both modes | the same (hold does not depend on the period) | +1.9 ps at FF |
+| clk_cfg setup, routed | not negative | +206.6 ps at SS (scan_in[0] into a clk_cfg register; AXI4-Lite inputs +344.5), scripts/slack_survey.tcl | +115.6 ps at SS (the same path; AXI4-Lite inputs +162.5) | +216.9 ps at SS |
+| Cells | about 50,000 planned, 100,000 ceiling | 85,186 synthesized; 85,862 routed | the same layout | 84,434 synthesized, 85,903 placed |
+| Utilization | 54% at the floorplan, die held | 54.17% at the floorplan; 58.66% routed (routing stage) | the same layout | 54.15% before taps; 58.58% routed |
 | Outline | 2.5:1 | 2.500:1 | the same layout | 2.500:1 |
-| SLVT share | at most 28% of cells | 2.05% (routing stage) | the same layout | 1.86% |
-| Routing, DRC | no violation, M2 to M7 | 0 (sign-off routing and drc); 471,760 um | the same layout | 0; 496,194 um |
-| Bench, coverage, mutants | pass | bench 15 of 15, coverage, mutants, gatesim and equiv pass; rtl fails (472 registers) | the same | pass |
-| Insertion delay, skew (clk_core) | 350 ps, 80 ps at SS, TT and FF | SS 339.6 / 65.6, TT 262.9 / 41.6, FF 220.5 / 29.5 ps | the same tree | SS 344.0 / 61.8 ps |
-| Insertion delay, skew (clk_cfg) | 420 ps, 80 ps | SS 304.7 / 17.6, TT 234.1 / 12.8, FF 194.6 / 9.9 ps | the same tree | SS 323.8 / 21.1 ps |
-| Loop-path slack | not negative at SS, TT and FF | coder cycle 1 at least +98.9 ps, cycle 2 +125.6, quantizer loops +130.2 at SS; at least +329.4 at TT and +448.8 at FF | coder cycle 1 at least +7.9 ps, cycle 2 +34.6, quantizer loops +39.2 at SS; at least +238.4 at TT and +357.8 at FF; hold at least +11.1 ps at FF | coder updates at least +9.6 ps at SS |
-| Scan shift, four-state reset | every chain shifts; no control output unknown after reset | pass (16 chains in 1,126 cycles; RTL, synthesized and final netlists) | the same netlist | pass |
+| SLVT share | at most 28% of cells | 1.84% | the same layout | 1.86% |
+| Routing, DRC | no violation, M2 to M7 | 0 (sign-off routing and drc); 477,430 um | the same layout | 0; 496,194 um |
+| Bench, coverage, mutants, gatesim, equiv, rtl | pass | pass (bench 15 of 15, rtl 6 of 6) | pass | pass |
+| Insertion delay, skew (clk_core) | 350 ps, 80 ps at SS, TT and FF | SS 335.8 / 59.3, TT 273.6 / 49.9, FF 242.5 / 48.0 ps | the same tree | SS 344.0 / 61.8 ps |
+| Insertion delay, skew (clk_cfg) | 420 ps, 80 ps | SS 321.3 / 27.8, TT 246.4 / 20.0, FF 205.1 / 16.0 ps | the same tree | SS 323.8 / 21.1 ps |
+| Loop-path slack | not negative at SS, TT and FF | coder cycle 1 at least +107.2 ps, cycle 2 +116.8, quantizer loops +107.0 at SS; at least +360.9 at TT and +491.1 at FF | coder cycle 1 at least +16.2 ps, cycle 2 +25.8, quantizer loops +16.0 at SS; at least +269.9 at TT and +400.1 at FF; hold at least +10.2 ps at FF | coder updates at least +9.6 ps at SS |
+| Scan shift, four-state reset | every chain shifts; no control output unknown after reset | pass (16 chains in 1,127 cycles; RTL, synthesized and final netlists) | the same netlist | pass |
 | LVS | clean | pass | pass | pass |
-| Power, IR drop | IR drop at most 2% | 78.33 mW (workload at 1.0 GHz, TT); IR drop pass | not measured: the workload bench runs at 1 ns (power fails, ir not run) | 0.85%; 77.35 mW |
-| Hand-off views | committed views equal the rebuilt ones; models within tolerance of the block | models within 2 ps of the block at both grades (scripts/check_views.sh); rebuilt failed before the views were committed | the same views | rebuilt 5 of 5; within 0.80 ps |
+| Power, IR drop | IR drop at most 2% at the 1.1 GHz workload's power | 78.29 mW (workload at 1.0 GHz, TT); 0.83% VDD, 0.86% VSS | 82.44 mW (workload at 909 ps, TT); 0.90% VDD, 0.93% VSS | 0.85%; 77.35 mW |
+| Hand-off views | committed views equal the rebuilt ones; models within tolerance of the block | models within 2 ps of the block at both grades (scripts/check_views.sh); rebuilt compared run 1g1-b's views | the same views | rebuilt 5 of 5; within 0.80 ps |
 
-The sign-off verdicts, the own checks and the view checks of run 1g1-b are in runs/grade_1g1.rst, with the worst path of each mode and corner of both grades in runs/grade_1g1_paths_lce.txt and runs/grade_1g1_paths_lce-1g1.txt. Every run is listed in runs/runs.rst.
+The sign-off verdicts, the stage-by-stage slack, the own checks and the port groups of run 1g1-c are in runs/grade_1g1.rst, with the worst path of each mode and corner of both grades in runs/grade_1g1_paths_lce.txt and runs/grade_1g1_paths_lce-1g1.txt and the port groups in runs/grade_1g1_port_slack.txt. Every run is listed in runs/runs.rst.
 
 ## Release 1.1
 
@@ -45,6 +45,9 @@ Release 1.1 is the same block for a chip whose ISP back end runs clk_core at 1.1
 - Scan chains end on the register nearest their scan_out pin (G2, flow/scan.tcl and flow/restitch.tcl).
 - The floorplan holds release 1.0's outline and stops when the starting utilization leaves 53 to 55% (G3).
 - The functional SDC takes clk_core's period from `LCE_GRADE`, every stage optimizes at 909 ps, and `make signoff` signs off both names. The hold-buffer session of the ECO routes again a net whose pin the router finds without an access point (DRT-1231).
+- The coder's two bypass operand selects are separate registers (commit 0cfadbe). As one 2-bit vector with one next state, Yosys's wreduce folded them into one flop, and sign-off's rtl check then found 472 registers of the freq product's carry-save pairs differing from the RTL (run 1g1-b).
+- Synthesis gives each constant bit its own tie cell, so that each lies by its load; the one shared tie cell's net broke the slew limit at a constant output's port buffer (run 1g1-b).
+- lce-1g1's power run drives the workload bench at 909 ps (signoff/lce_grade-1g1.toml, included by signoff/lce.toml as `signoff/lce_grade$grade.toml`).
 - The coder's mutant kills and proofs were drawn again from the new RTL (G4). Release 1.0's figures stay those of commit 8af49e1, and every figure names its run and commit (G5).
 
 ## Release 1.0
@@ -114,15 +117,12 @@ The build needs, on the PATH: the `signoff` command (the project's sign-off), Yo
 
 ## Open items
 
-signoff/pending is empty. Release 1.0 (8af49e1) is the signed-off design until a whole run signs off both grades. Run 1g1-b leaves these, each with its figure:
+signoff/pending is empty. Release 1.0 (8af49e1) is the signed-off design until a whole run signs off both grades with the release bars.
 
-- rtl (both grades): sign-off's register-by-register comparison finds 472 registers whose next state differs from the RTL, all the freq product's carry-save pair of the eight coders (range_sum_q, range_carry_q), and 3 undecided (lane 3's q_q). The equivalence check of the same netlist passes (6 of 6), so the sum of each pair is kept while synthesis splits it differently. Not yet traced to the pass that does it.
-- electrical (both grades): one pin's slew, 0.327 to 0.332 ns against 0.32 ns, at _152719_/A, the port buffer of s_axil_bresp[0]. It hangs on the constant-low net of one TIELOx1 that runs along the south edge to the port buffers of every constant output (synthesis maps constants with `hilomap -singleton`). The ECO's slew step could not mend it.
-- power and ir (lce-1g1): the workload bench runs clk_core at 1 ns, and sign-off asks that the power run of the 909 ps mode pass the bench that period (power.workload). Power at 1.1 GHz and the IR drop that bounds both grades are therefore not measured.
-- rebuilt: the run compared release 1.0's committed views; its own views are now committed.
-- Every own check of run 1g1-b passed (`make -k own-checks` in the clone with lce's parasitics, run by hand after the two sign-off runs): outline, SLVT share 2.09%, insertion and skew at SS, TT and FF, loop-path slack at both grades, scan shift through all 16 chains, and the four-state reset simulation.
-- The views check rejected the bad LEF but first passed the spoilt SS model, because it spoilt only tables of the model writer's first load template; scripts/check_views.sh now spoils any template, and was run again on run 1g1-b's views.
-- The ECO's hold-buffer session met DRT-1231 in both runs at 909 ps, on a pin of a net that no buffer touched; routing that net again converged after about 30 minutes of detailed routing.
+- Run 1g1-b's misses are closed in run 1g1-c (runs/grade_1g1.rst, Causes of run 1g1-b's misses): rtl (the folded bypass operand select; 13,360 of 13,360 registers proved in run 1g1-c), electrical (one tie cell for each constant bit; no pin over the slew limit) and lce-1g1's power and ir (82.44 mW at 909 ps; 0.90% and 0.93% drop).
+- rebuilt: run 1g1-c compared run 1g1-b's committed views and failed at both grades; run 1g1-c's own views are committed in b100c42, and only a run that builds them again from that commit can pass it.
+- The 1.1 GHz grade has little margin: +9.6 ps of setup at SS in sign-off, the latent stream's input +9.0 ps and m_axis_tready +11.4 ps against their budgets, and the quantizer loops and coder first cycles +16.0 and +16.2 ps (run 1g1-c). A change to the flow or the RTL can take them negative.
+- The ECO's hold-buffer session met DRT-1231 in runs 1g1-a and 1g1-b, on a pin of a net that no buffer touched, and routing that net again converged after about 30 minutes; run 1g1-c's 2 hold buffers routed in 10 minutes without it.
 - The ready and valid outputs gated by the core reset (s_axis_tready, m_axis_tvalid) keep that gate. A local copy of the synchronizer's last stage fails sign-off's crossing check; in run 1g1-a they read +35.6 and +62.3 ps at SS at 909 ps after routing.
 - The lanes' placement guide was tried (fences on each lane's column) and withdrawn: global placement diverged and legalization failed on 892 cells. Lanes 2 and 3 still sit partly under each other's SRAMs.
 - Figures through the SRAMs rest on their typical-only views and are estimates. The Liberty models hold for a clk_core transition of 10 ps at the port, the AXI4-Lite ports' arcs count from clk_core, and the chip must read the -min models for hold (doc/integration.rst).
