@@ -123,6 +123,7 @@ signoff/pending is empty. Release 1.0 (8af49e1) is the signed-off design until a
 - rebuilt: run 1g1-c compared run 1g1-b's committed views and failed at both grades; run 1g1-c's own views are committed in b100c42, and only a run that builds them again from that commit can pass it.
 - The 1.1 GHz grade has little margin: +9.6 ps of setup at SS in sign-off, the latent stream's input +9.0 ps and m_axis_tready +11.4 ps against their budgets, and the quantizer loops and coder first cycles +16.0 and +16.2 ps (run 1g1-c). A change to the flow or the RTL can take them negative.
 - The ECO's hold-buffer session met DRT-1231 in runs 1g1-a and 1g1-b, on a pin of a net that no buffer touched, and routing that net again converged after about 30 minutes; run 1g1-c's 2 hold buffers routed in 10 minutes without it.
+- Hold inside the block is +1.6 ps at FF in sign-off (run 1g1-c, a clk_cfg to clk_core path in the configuration registers), and the ECO's hold margin is 1.5 ps. Flat timing of a chip has been seen to read hold inside a block 4 to 6 ps worse than the block alone, so the chip's flat timing, not analysed here, may find hold misses inside the block.
 - The ready and valid outputs gated by the core reset (s_axis_tready, m_axis_tvalid) keep that gate. A local copy of the synchronizer's last stage fails sign-off's crossing check; in run 1g1-a they read +35.6 and +62.3 ps at SS at 909 ps after routing.
 - The lanes' placement guide was tried (fences on each lane's column) and withdrawn: global placement diverged and legalization failed on 892 cells. Lanes 2 and 3 still sit partly under each other's SRAMs.
 - Figures through the SRAMs rest on their typical-only views and are estimates. The Liberty models hold for a clk_core transition of 10 ps at the port, the AXI4-Lite ports' arcs count from clk_core, and the chip must read the -min models for hold (doc/integration.rst).
