@@ -547,3 +547,51 @@ runs/grade_1g1_loop_slack_1g1.txt):
 
 Hold of the loop paths is at least +35.8 ps at SS and +10.2 ps at FF. The worst path of each mode,
 corner and check of both names is in runs/grade_1g1_paths_lce.txt and runs/grade_1g1_paths_lce-1g1.txt.
+
+Release run (run 1g1-d)
+=======================
+
+Run 1g1-d built commit b100c42, which carries run 1g1-c's views and runs/signoff.csv, from a clean clone
+with an empty build folder and an empty HOME: ``make THREADS=12 signoff SIGNOFF_FLAGS=--release``, both
+names side by side with the release bars. Synthesis and the floorplan repeated run 1g1-c's byte for
+byte (1_synth.v, 2_floorplan.odb), and the placement, tree and global-route summaries were the same,
+but the layout was not:
+
+.. code-block:: text
+
+   SIGNOFF FAIL lce (not signed off): 28 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults
+   figures: ... cell_area_um2=12588 wire_length_um=4.7752e+05 power_mw=78.294 period_ns=1 setup_slack_ns=0.096148 hold_slack_ns=0.001764
+   SIGNOFF FAIL lce-1g1 (not signed off): 28 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults
+   figures: ... cell_area_um2=12588 wire_length_um=4.7752e+05 power_mw=82.441 period_ns=0.909 setup_slack_ns=0.005148 hold_slack_ns=0.001764
+
+   fail views/lce_ss.lib: 138 entries differ from build/lce/views/lce_ss.lib: lce/clk_core/timing/cell_fall/values
+        (338.35446 against 334.82379), lce/m_axis_tready/timing/fall_constraint/values (32.89564 against 30.96200), ...
+   fail views/lce_ff.lib: 135 entries differ ...; lce_ss_min.lib 138; lce_ff_min.lib 133; views/lce.lef equal
+
+Every other check passed at both grades with the release bars, the record check among them (the
+figures within 2% of run 1g1-c's). Setup read +96.1 ps (lce) and +5.1 ps (lce-1g1) at SS, hold +13.0,
++10.2 and +1.8 ps at SS, TT and FF, power 78.29 and 82.44 mW, IR drop 0.83% and 0.86% at 1.0 GHz and
+0.90% and 0.93% at 1.1 GHz.
+
+The cause of the difference, read from the two builds' stage outputs: 3_place.def of the two runs
+differs in one line, the orientation of one cell,
+
+.. code-block:: text
+
+   run 1g1-c:  - _132516_ AND2x2_ASAP7_75t_L + PLACED ( 234144 57780 ) FS ;
+   run 1g1-d:  - _132516_ AND2x2_ASAP7_75t_L + PLACED ( 234144 57780 ) S ;
+
+which is the last step of the placement stage, ``optimize_mirroring`` in flow/place.tcl. The tree
+stage already leaves that pass out for this reason (it flipped 24,710 cells in one run and 24,709 in
+the next). Every later stage follows the one flipped cell: the detailed router's track assignment
+differed (39,811 against 39,920 vertical wires in its first step), the ECO placed 2 hold buffers in
+run 1g1-c and 3 in run 1g1-d, and the models' arcs moved by up to 3.5 ps. Whether the router and the
+ECO repeat exactly once the placement does was not tested here. The fix is to leave the mirroring
+pass out of the placement stage as well, which changes the layout, so its views must be built and
+committed by one run and rebuilt by a second; neither fitted in the session.
+
+The own checks of run 1g1-d all passed: outline 2.5000, SLVT 1.83%, clk_core insertion and skew 332.9 /
+56.5 ps at SS, 272.1 / 48.5 at TT and 241.6 / 47.1 at FF, clk_cfg 321.4 / 28.5, 247.7 / 21.7 and
+207.2 / 18.4 ps, the loop paths at least +14.8 ps (coder cycle 1), +24.0 (cycle 2) and +18.2
+(quantizer loops) at SS at 909 ps and at least +105.8 ps at 1,000 ps, scan shift through all 16
+chains in 1,127 cycles, and the four-state reset simulation on the RTL, synthesized and final netlists.

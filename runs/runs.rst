@@ -211,3 +211,13 @@ include SRAM timing rest on their typical-only views and are estimates.
      - 0 (sign-off drc and routing)
      - 12,588
      - grade_1g1.rst, Run 1g1-c (SIGNOFF FAIL at both grades on rebuilt alone; every own check passed)
+   * - 1g1-d
+     - clean clone, make signoff with --release (both names)
+     - b100c42
+     - +5.1 (SS, 909 ps); +96.1 (SS, 1,000 ps)
+     - 0.0
+     - +1.8 (FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 12,588
+     - grade_1g1.rst, Release run (SIGNOFF FAIL at both grades on rebuilt alone: one cell's mirroring at placement did not repeat)

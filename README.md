@@ -6,7 +6,7 @@ Discovery-LCE is the latent quantizer and range encoder of the camera SoC's lear
 
 The picture is the routed design of run 1g1-c (macros dark grey, standard cells coloured by unit, decaps and fill left out, pins red); see runs/grade_1g1.rst.
 
-**Status: release 1.1 candidate. Release 1.0 stays the signed-off design until the release run below says SIGNOFF PASS for both names.** Run 1g1-c built commit 0cfadbe from a clean clone with an empty build folder and an empty HOME (`make THREADS=12 signoff`, both names with `--record`). Both names passed every sign-off check but rebuilt, which compared the previous run's committed views: `SIGNOFF FAIL lce: 27 passed; failed: rebuilt` and the same for `lce-1g1`. Every own check passed. Its views and runs/signoff.csv are committed (commit b100c42), and the release run rebuilds the block from a clean clone of that commit with `SIGNOFF_FLAGS=--release` (runs/grade_1g1.rst, Release run). Release 1.0 (commit 8af49e1, run release-1) is signed off at the 1.0 GHz grade with the release bars. Figures through the SRAMs rest on their typical-only views and are estimates.
+**Status: release 1.1 candidate, not signed off. Release 1.0 stays the signed-off design.** Run 1g1-c built commit 0cfadbe from a clean clone with an empty build folder and an empty HOME (`make THREADS=12 signoff`, both names with `--record`) and passed every sign-off check but rebuilt, which compared the previous run's committed views; every own check passed. Its views and runs/signoff.csv are committed in b100c42. The release run, run 1g1-d, built b100c42 the same way with `SIGNOFF_FLAGS=--release`: `SIGNOFF FAIL lce: 28 passed; failed: rebuilt` and the same for `lce-1g1`, with every own check passing. Its models differed from run 1g1-c's by up to 3.5 ps, because the placement stage's mirroring pass flipped one cell differently and every later stage followed (runs/grade_1g1.rst, Release run). Release 1.0 (commit 8af49e1, run release-1) is signed off at the 1.0 GHz grade with the release bars. Figures through the SRAMs rest on their typical-only views and are estimates.
 
 ## Targets and results
 
@@ -120,14 +120,14 @@ The build needs, on the PATH: the `signoff` command (the project's sign-off), Yo
 signoff/pending is empty. Release 1.0 (8af49e1) is the signed-off design until a whole run signs off both grades with the release bars.
 
 - Run 1g1-b's misses are closed in run 1g1-c (runs/grade_1g1.rst, Causes of run 1g1-b's misses): rtl (the folded bypass operand select; 13,360 of 13,360 registers proved in run 1g1-c), electrical (one tie cell for each constant bit; no pin over the slew limit) and lce-1g1's power and ir (82.44 mW at 909 ps; 0.90% and 0.93% drop).
-- rebuilt: run 1g1-c compared run 1g1-b's committed views and failed at both grades; run 1g1-c's own views are committed in b100c42, and only a run that builds them again from that commit can pass it.
-- The 1.1 GHz grade has little margin: +9.6 ps of setup at SS in sign-off, the latent stream's input +9.0 ps and m_axis_tready +11.4 ps against their budgets, and the quantizer loops and coder first cycles +16.0 and +16.2 ps (run 1g1-c). A change to the flow or the RTL can take them negative.
+- rebuilt (both names): the flow does not repeat its layout between two clean runs. Runs 1g1-c and 1g1-d built the same synthesized netlist and floorplan byte for byte, but `optimize_mirroring` at the end of the placement stage (flow/place.tcl) oriented one cell differently, and the routed block, the ECO's hold buffers (2 against 3) and the models followed; run 1g1-d's models differ from the committed ones (run 1g1-c's) in 133 to 138 entries, by up to 3.5 ps. The tree stage already leaves that pass out for the same reason. Leaving it out of placement changes the layout, so one run must build and commit the views and a second rebuild them; whether routing and the ECO then repeat exactly is not yet known.
+- The 1.1 GHz grade has little margin: +9.6 ps of setup at SS in sign-off (+5.1 ps in run 1g1-d), the latent stream's input +9.0 ps and m_axis_tready +11.4 ps against their budgets, and the quantizer loops and coder first cycles +16.0 and +16.2 ps (run 1g1-c). A change to the flow or the RTL can take them negative.
 - The ECO's hold-buffer session met DRT-1231 in runs 1g1-a and 1g1-b, on a pin of a net that no buffer touched, and routing that net again converged after about 30 minutes; run 1g1-c's 2 hold buffers routed in 10 minutes without it.
 - Hold inside the block is +1.6 ps at FF in sign-off (run 1g1-c, a clk_cfg to clk_core path in the configuration registers), and the ECO's hold margin is 1.5 ps. Flat timing of a chip has been seen to read hold inside a block 4 to 6 ps worse than the block alone, so the chip's flat timing, not analysed here, may find hold misses inside the block.
 - The ready and valid outputs gated by the core reset (s_axis_tready, m_axis_tvalid) keep that gate. A local copy of the synchronizer's last stage fails sign-off's crossing check; in run 1g1-a they read +35.6 and +62.3 ps at SS at 909 ps after routing.
 - The lanes' placement guide was tried (fences on each lane's column) and withdrawn: global placement diverged and legalization failed on 892 cells. Lanes 2 and 3 still sit partly under each other's SRAMs.
 - Figures through the SRAMs rest on their typical-only views and are estimates. The Liberty models hold for a clk_core transition of 10 ps at the port, the AXI4-Lite ports' arcs count from clk_core, and the chip must read the -min models for hold (doc/integration.rst).
-- The finishing stage's own report times SS and FF in one session (design review R5), and the placement's mirroring pass may differ by one cell's orientation between runs.
+- The finishing stage's own report times SS and FF in one session (design review R5).
 - Sign-off's mutant check counts the top-level bench alone and lists mutants 90, 97 and 106 as survivors of the release 1.1 RTL (all 30 of 30 and control 17 of 20 caught). The range coder's unit bench kills 90 and 97 (`make mutant-kills`); that they cannot occur inside lce rests on reasoning. 106 is proved equivalent, only for lane 1 and with the latent buffer fed by the real input unit.
 - The bench does not check the output path's steady word rate or its latency, which the specification states.
 - Sign-off notes that design.json's flow.sdc list names the shift SDC, which the functional mode does not list.
