@@ -588,7 +588,7 @@ differed (39,811 against 39,920 vertical wires in its first step), the ECO place
 run 1g1-c and 3 in run 1g1-d, and the models' arcs moved by up to 3.5 ps. Whether the router and the
 ECO repeat exactly once the placement does was not tested here. The fix is to leave the mirroring
 pass out of the placement stage as well, which changes the layout, so its views must be built and
-committed by one run and rebuilt by a second; neither fitted in the session.
+committed by one run and rebuilt by a second, and neither has been run yet.
 
 The own checks of run 1g1-d all passed: outline 2.5000, SLVT 1.83%, clk_core insertion and skew 332.9 /
 56.5 ps at SS, 272.1 / 48.5 at TT and 241.6 / 47.1 at FF, clk_cfg 321.4 / 28.5, 247.7 / 21.7 and
