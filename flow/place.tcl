@@ -125,7 +125,8 @@ estimate_parasitics -placement
 repair_design -max_wire_length 100
 repair_timing -setup -repair_tns 100
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: from identical inputs it oriented one cell differently between two runs, and
+# routing and the ECO followed that cell, so the layout did not repeat.
 check_placement -verbose
 
 # Supplies of the new cells

@@ -398,6 +398,7 @@ module lce #(
     .trl_seq       (trl_seq),
     .trl_written   (trl_written),
     .seq_next      (seq_next),
+    .in_frame      (in_frame),
     .abort_pending (abort_pending),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tdest  (m_axis_tdest),

@@ -2,7 +2,8 @@
 // Each assembler collects eight bytes of its substream into a word, and a round-robin arbiter moves full words
 // (and, after a group's eight flushes, its two trailer words) through a two-word staging queue into the FIFO.
 // The SRAM serves one access a cycle. Reads for m_axis win unless the staging is full, and two output registers
-// keep m_axis fed. After a core reset that cut a group, an abort pair is sent ahead of everything else.
+// keep m_axis fed. After a core reset alone that finds an accepted group unfinished or the input unit inside a
+// frame, an abort pair is sent ahead of everything else.
 module lce_byte_packer (
   input  logic             clk_core,
   input  logic             rst_core,
@@ -22,6 +23,7 @@ module lce_byte_packer (
   output logic             trl_written,
 
   input  logic [15:0]      seq_next,
+  input  logic             in_frame,
   output logic             abort_pending,
 
   output logic [63:0]      m_axis_tdata,
@@ -308,15 +310,16 @@ module lce_byte_packer (
   assign abort_load = abort_pending & (abort_loaded_q != 2'd2) & (~valid0_q | take);
   assign abort_word = abort_loaded_q[0] ? {2'b00, seq_done_q, 1'b1, 45'd0} : 64'd0;
 
-  // The sequence count is sampled in every reset cycle, because the input unit keeps counting across a core
-  // reset and holds still only while the reset is asserted.
+  // The sequence count and the frame flag are sampled in every reset cycle, because the input unit keeps them
+  // across a core reset and holds them still only while the reset is asserted. The pair names the first
+  // unfinished group, which is the next group's number when none is unfinished.
   always_ff @(posedge clk_core) begin
     if (rst_all) begin
       abort_pending <= 1'b0;
       seq_resume_q <= seq_next;
       abort_loaded_q <= 2'd0;
     end else if (rst_core) begin
-      abort_pending <= seq_next != seq_done_q;
+      abort_pending <= (seq_next != seq_done_q) | in_frame;
       seq_resume_q <= seq_next;
       abort_loaded_q <= 2'd0;
     end else begin

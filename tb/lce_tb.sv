@@ -645,6 +645,9 @@ module lce_tb;
       if (!abort_pending) abort_seq = eg_seq[eg_head % RING];
       abort_pending = 1'b1;
       eg_head = eg_tail;
+    end else if (in_frame) begin
+      if (!abort_pending) abort_seq = seq_next;
+      abort_pending = 1'b1;
     end
     abort_got = 0;
     for (int s = 0; s < 8; s++) got[s] = 0;
@@ -1932,7 +1935,7 @@ module lce_tb;
     reset_core_scenario("between frames while coding, m_axis_tready low", 0, 1'b1, 100, 1'b0, 1'b1, 1'b0);
     reset_core_scenario("twice before the abort pair leaves", 300, 1'b1, 100, 1'b0, 1'b0, 1'b1);
 
-    // a core reset after the last trailer, inside a frame: no abort pair, the rest of the frame is dropped
+    // a core reset after the last trailer, inside a frame: an abort pair naming the next group, the rest of the frame dropped
     begin
       int aborts_before;
       int done_before;
@@ -1945,7 +1948,7 @@ module lce_tb;
       src_limit = frame_end[1];
       expect_s_axis_reopen();
       wait_drained();
-      if (aborts_seen != aborts_before) error("abort pair after a core reset with no group unfinished");
+      if (aborts_seen != aborts_before + 1) error("no abort pair after a core reset that cut a frame with no group unfinished");
       if (exact_done - done_before != 3) error("frame after the core reset not coded");
     end
 

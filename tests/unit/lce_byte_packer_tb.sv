@@ -17,6 +17,7 @@ module lce_byte_packer_tb;
   logic [15:0]      trl_seq = '0;
   logic             trl_written;
   logic [15:0]      seq_next = '0;
+  logic             in_frame = 1'b0;
   logic             abort_pending;
   logic [63:0]      m_axis_tdata;
   logic [3:0]       m_axis_tdest;
@@ -261,11 +262,11 @@ module lce_byte_packer_tb;
   endtask
 
   // A core reset drops every group in flight. The sink then expects an abort pair if a group was opened
-  // whose trailer had not been taken.
+  // whose trailer had not been taken, or if the input unit is inside a frame; both resets together give none.
   task automatic core_reset(int length);
     rst_core <= 1'b1;
     @(posedge clk_core);
-    expect_abort = (seq_done != next_group);
+    expect_abort = !rst_all && ((seq_done != next_group) || in_frame);
     seq_resume = next_group;
     abort_words = 0;
     repeat (length - 1) @(posedge clk_core);
@@ -393,6 +394,13 @@ module lce_byte_packer_tb;
     hold_ready = 0;
     run_groups(2, 40000);
 
+    // Core reset with nothing in flight while the input unit is inside a frame: an abort pair naming the next group
+    in_frame <= 1'b1;
+    @(posedge clk_core);
+    core_reset(2);
+    in_frame <= 1'b0;
+    run_groups(1, 20000);
+
     // both resets clear the sequence counts
     groups_wanted = next_group + 1;
     repeat (100) @(posedge clk_core);
@@ -405,8 +413,8 @@ module lce_byte_packer_tb;
     run_groups(2, 40000);
 
     $display("words %0d, trailers %0d, abort pairs %0d", sink_words, trailers_seen, aborts_seen);
-    if (aborts_seen != 3) begin
-      $display("ERROR: three abort pairs expected");
+    if (aborts_seen != 4) begin
+      $display("ERROR: four abort pairs expected");
       errors++;
     end
     if (errors == 0) begin
