@@ -21,7 +21,7 @@ The last column names the bench run (``+test=...`` of the top-level testbench) o
      - A = D + T and B = D + 15 - T are registered a stage early. The loop adds only the neighbour term, runs two 14-bit adds and a sign add side by side, and holds in parallel. About 14 levels, SLVT allowed.
      - Placed and routed slack of the loop at SS, TT and FF (flow reports). Bench runs random and extreme against the model.
    * - DR2
-     - Three lanes give 768 latents per 528 cycles, under the 1,490 per 1,000 cycles of 8K60, and leave record 3 of a beat without a lane.
+     - Three lanes give 768 latents per about 556 cycles, under the 1,490 per 1,000 cycles of 8K60, and leave record 3 of a beat without a lane.
      - medium
      - LANES is 4. The cell count corrects the planned size, not the lane count.
      - Bench run workload, figure latents_per_kcycle against the goal.

@@ -462,7 +462,7 @@ The DMA tells the eight substreams and the trailers apart by m_axis_tdest. The f
 - A group ends with two words on TDEST 8, the second with m_axis_tlast. The trailer is the last two TDEST 8 words that end at a TLAST. The DMA must discard any earlier TDEST 8 word since the previous TLAST, which can only be the first word of a trailer cut by a core reset.
 - The trailer gives each substream's byte count before padding (12 bits each), so a substream has ceil(count / 8) words in the group.
 - Words of one substream leave in order. Words of different substreams of a group may interleave in any order, and no word of a group leaves before the previous group's second trailer word.
-- Group sequence numbers count up by one per group and wrap at 2^16. A trailer with the abort bit set (an abort pair) follows a core reset that cut a group. Its sequence number is that of the first unfinished group, and every other field is zero. The DMA then drops the partial data of that frame. The next group carries the next number that the input unit assigns, so a gap in the numbers is legal right after an abort pair and nowhere else.
+- Group sequence numbers count up by one per group and wrap at 2^16. A trailer with the abort bit set (an abort pair) follows a core reset alone that finds an accepted group unfinished or the input unit inside a frame. Its sequence number is that of the first unfinished group, or the next number when none is unfinished, and every other field is zero. The DMA then drops the partial data of that frame. The next group carries the next number that the input unit assigns, so a gap in the numbers is legal right after an abort pair and nowhere else.
 - At a core reset m_axis_tvalid can fall without a transfer, from the second clk_core edge after rst_core_n falls. This is the block's one exception to the AXI4-Stream rules, and a protocol checker on the link to the DMA must allow it.
 
 Resets
@@ -488,7 +488,7 @@ Both reset pins are active low and asynchronous to clk_core. Each passes a two-f
      - The AXI4-Lite port takes no transfer from the fourth clk_core edge after the pin falls and opens at most 10 clk_core cycles after it rises.
    * - Both together
      - 4 clk_core cycles
-     - Both of the above, and also the input unit's inside-frame flag and both group sequence counts.
+     - Both of the above, and also the input unit's inside-frame flag and both group sequence counts. No abort pair follows, so the DMA must be reset with the block.
      - As for each alone.
 
 The theta table and the CDF tables keep their contents through either reset, so a core reset needs no reload. After a core reset alone that cut a frame, the input unit takes and drops beats up to and including the next s_axis_tlast, and the packer's first output is the abort pair.
@@ -602,7 +602,7 @@ Hand-off views
    * - lce_ss.spef, lce_tt.spef, lce_ff.spef
      - The parasitics of sign-off's extraction.
    * - lce_func.sdc, lce_shift.sdc
-     - The block's SDC of each mode as write_sdc gives it on this layout, with the port budgets resolved against a register at the mean clock arrival.
+     - The block's SDC of each mode as write_sdc gives it on this layout, with the port budgets resolved against a register at the mean clock arrival. lce_func.sdc is written at the flow's grade, the 1.1 GHz grade (clk_core 909 ps, clk_cfg 1,818 ps).
 
 The models are written from flow/constraints/lce_view.sdc. It has no driving cell on the clock, because the model writer would count that driver into every arc, and no uncertainty or OCV derate, which the chip applies itself. It keeps the 10% derate of the SRAM cells, which stands for the corners that their typical-only views lack. clk_core reaches the port with a 10 ps transition there, so the chip's clock should arrive at least that sharp. clk_cfg is not declared in it, because the model writer gives no arc against a generated clock, so the AXI4-Lite ports' arcs count from clk_core through the divider's clock gate and carry its latency. The chip then gives those paths the two-cycle budget of clk_cfg (see Configuration port and cfg_phase).
 

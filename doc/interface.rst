@@ -167,19 +167,19 @@ s_axis follows the AXI4-Stream rules. A beat is taken on a clk_core rising edge 
 s_axis_tready is low:
 
 - while the synchronized rst_core_n is asserted, and for up to 4 cycles after rst_core_n rises,
-- while ENABLE is low and no group is open,
+- while ENABLE is low and no group is open; ENABLE acts as low from the third clk_core edge after rst_cfg_n falls, so no beat of a new group is taken from the sixth edge on,
 - while the latent buffers have no room (both group slots in use),
 - for three cycles around each table access (the access cycle and the two before it),
 - for a cycle now and then inside a group, while a lane's write queue has no room (about one cycle in six at full rate).
 
-After a core reset that cut a frame, s_axis_tready is high while the input unit discards beats up to and including the next s_axis_tlast. Those beats are taken and dropped.
+After a core reset that cut a frame, s_axis_tready is high, whatever ENABLE, while the input unit discards beats up to and including the next s_axis_tlast. Those beats are taken and dropped.
 
 Byte stream
 ===========
 
 m_axis follows the AXI4-Stream rules, with one exception. A word is held stable with m_axis_tvalid high until it is taken, except at a core reset: from the second clk_core edge after rst_core_n falls, m_axis_tvalid is low, and the word that was offered is withdrawn. Every other word in the block is lost with it. The abort pair (*Discovery-LCE specification*, Resets) then tells the DMA which groups are lost. When an abort pair is due, its first word is offered on the third clk_core edge after rst_core_n rises.
 
-All four m_axis outputs come from one register stage, and m_axis_tvalid is also gated by the synchronized core reset. None of them depends on m_axis_tready in the same cycle. m_axis_tdata has no reset and keeps its last value while m_axis_tvalid is low.
+All four m_axis outputs come from one register stage, and m_axis_tvalid is also gated by the synchronized core reset. None of them depends on m_axis_tready in the same cycle. m_axis_tdata has no reset and keeps its last value while m_axis_tvalid is low, except that it can change at the second clk_core edge after rst_core_n falls.
 
 Each group gives the words of its eight substreams in any interleaving, with each substream's words in order, and then its two trailer words on TDEST 8. Words of the next group never leave before the previous group's second trailer word. The DMA must take a trailer as the last two TDEST 8 words up to a TLAST, and discard an earlier TDEST 8 word since the previous TLAST.
 
@@ -198,9 +198,9 @@ Every word is written to the output FIFO and read from it again through a single
    * - Steady flow with m_axis_tready high
      - At most 1 every 2 cycles on average (4 bytes per cycle)
    * - Words held through a stall, m_axis_tready high from then on
-     - No two cycles in a row without a word until every held word has left
+     - No two cycles in a row without a word until every held word has left, except the two cycles right after an abort pair
 
-A word held through a stall leaves at 2 words in 3 cycles while the coders have nothing new for the FIFO, and at 1 in 2 while they keep its staging queue full. The steady rate of 4 bytes per cycle is about 16 bits per latent at the full input rate of 1.94 latents per cycle, far above the coded rate of camera content. A group coded above it stalls the coders while its words pass, and the block takes latents more slowly. The largest group of the bench's extreme case (506 words with its trailer) is such a group.
+A word held through a stall leaves at 2 words in 3 cycles while the coders have nothing new for the FIFO, and at 1 in 2 while they keep its staging queue full. The steady rate of 4 bytes per cycle is about 17 bits per latent at the full input rate of 1.84 latents per cycle, far above the coded rate of camera content. A group coded above it stalls the coders while its words pass, and the block takes latents more slowly. The largest group of the bench's extreme case (506 words with its trailer) is such a group.
 
 Configuration port
 ==================
@@ -217,9 +217,9 @@ Handshakes
 - A read is taken when ARVALID is high and no write is taken in the same cycle.
 - One access is served at a time. A new address is not taken until the previous response has been accepted.
 - If a write and a read are both valid in the same cycle, the write is taken first and the read in a later cycle, so a read of the same address returns the new value.
-- A response takes at least one clk_cfg cycle. A CDF access takes up to four.
+- A response takes one to four clk_cfg cycles.
 
-The configuration logic samples its reset from the third clk_core edge after rst_cfg_n falls (two synchronizer stages and one register). From the next clk_cfg edge until the configuration reset ends (*Discovery-LCE specification*, Resets), AWREADY, WREADY and ARREADY are low and BVALID and RVALID are low, so no transfer is taken at a clk_cfg edge from the fourth clk_core edge on. A response that was pending when rst_cfg_n was asserted is dropped. The port opens at most 10 clk_core cycles after rst_cfg_n rises.
+The configuration logic samples its reset from the third clk_core edge after rst_cfg_n falls (two synchronizer stages and one register). From the next clk_cfg edge until the configuration reset ends (*Discovery-LCE specification*, Resets), AWREADY, WREADY and ARREADY are low and BVALID and RVALID are low, so no transfer is taken at a clk_cfg edge from the fourth clk_core edge on. A response that was pending when rst_cfg_n was asserted is dropped. A THETA or CDF_DATA write whose response is dropped may or may not have been performed. The port opens at most 10 clk_core cycles after rst_cfg_n rises.
 
 Registers
 ---------
@@ -283,6 +283,8 @@ Every register is a 32-bit word, and address bits 1:0 are ignored. Bits not list
 
 A write of CDF_DATA writes the entry in every lane selected by CDF_ADDR[19:16]. A read of CDF_DATA returns the entry of lane CDF_ADDR[25:24]. Either access then adds one to the entry index, wrapping at 1,024, so a whole table loads with one CDF_ADDR write and 1,024 CDF_DATA writes. THETA and the CDF tables have no reset value and keep their contents through either reset.
 
+STATUS shows the datapath, so a configuration reset alone leaves it unchanged. ABORT_PENDING is high from a core reset after which an abort pair is due until the pair's second word is taken. LAMBDA reads 0 after a core reset.
+
 Where requests meet
 -------------------
 
@@ -306,8 +308,10 @@ Where requests meet
      - The group is taken to its end (256 beats or TLAST) and coded. No new group is started.
    * - m_axis_tready low during a flush
      - The coders stall once the output path is full. No word or trailer is lost, and the next group's second pass waits until the trailer is in the FIFO.
+   * - A table access while rst_core_n is held
+     - Carried out, OKAY (a core reset clears BUSY from the third clk_core edge after the pin falls).
    * - rst_core_n while a word is offered
-     - The word is withdrawn and every other word in the block is lost. An abort pair is sent first if any accepted group's trailer had not been taken.
+     - The word is withdrawn and every other word in the block is lost. An abort pair is sent first if an accepted group is unfinished or the inside-frame flag is set. It names the first unfinished group, or the next number when none is unfinished.
 
 Scan
 ====

@@ -16,7 +16,7 @@ Work is done in groups. A group holds up to 256 beats of the latent stream, whic
 3. The second pass quantizes the group again at the new lambda and range-codes it into eight substreams, two per lane.
 4. Each coder flushes, the byte packer pads each substream's last word with zero bytes, and two trailer words close the group.
 
-Both passes share the quantizer and the CDF lookup, so the block takes four latents per cycle in a pass and two per cycle net. With about 16 cycles of decision between passes, a full group of 1,024 latents takes about 528 cycles, or 1.94 latents per cycle. 8K60 needs 1.49 G latents/s, which is 1.49 per cycle at 1.0 GHz.
+Both passes share the quantizer and the CDF lookup, so the block takes four latents per cycle in a pass and two per cycle net. Groups sent back to back take 2 cycles per beat plus about 44 cycles each: 108, 172.5, 300.5 and 556.5 cycles for groups of 32, 64, 128 and 256 beats of low-rate content without escapes. A full group of 1,024 latents thus takes about 556 cycles, or 1.84 latents per cycle, and camera-like content gives about 1.83. 8K60 needs 1.49 G latents/s, which is 1.49 per cycle at 1.0 GHz.
 
 Units
 =====
@@ -136,7 +136,7 @@ The q that feeds the next latent is the held q, never the clamped symbol, becaus
 CDF table
 =========
 
-Each lane's CDF SRAM (256 words of 128 bits) holds the same table: 32 buckets by 32 symbol indices, an entry of 32 bits each. The entry index is bucket * 32 + symbol index (10 bits). The SRAM word is the entry index's upper 8 bits, and the entry sits at bits ``32e+31:32e`` of the word, where e is the index's lower 2 bits.
+Each lane's CDF SRAM (256 words of 128 bits) holds a table of 32 buckets by 32 symbol indices, an entry of 32 bits each. Each lane codes with the table in its own SRAM; the reference model takes the four as equal. The entry index is bucket * 32 + symbol index (10 bits). The SRAM word is the entry index's upper 8 bits, and the entry sits at bits ``32e+31:32e`` of the word, where e is the index's lower 2 bits.
 
 .. list-table::
    :header-rows: 1
@@ -371,14 +371,14 @@ Both reset pins are active low and asynchronous to clk_core. Each goes through a
    * - rst_core_n alone
      - Clears the datapath: the input unit's skid buffer and queues, the latent buffers' pointers, the lanes, the coders, the packer's assemblers, staging queue, FIFO and output registers, and the rate controller. Groups in flight are dropped, and a word offered on m_axis but not yet taken is withdrawn. The tables, the configuration registers and clk_cfg are unaffected.
    * - rst_cfg_n alone
-     - Stops clk_cfg and returns the configuration registers to their reset values, ENABLE included. The tables keep their contents. The datapath finishes its open group and then stops, because ENABLE is low.
+     - Stops clk_cfg and returns the configuration registers to their reset values, ENABLE included. ENABLE acts as low from the third clk_core edge after rst_cfg_n falls, so no beat of a new group is taken from the sixth edge on. LAMBDA_INIT, GROUP_BUDGET and DEAD_BAND keep their values while clk_cfg is stopped. The tables keep their contents. The datapath finishes its open group and then stops.
    * - both together
-     - Both of the above, and also clears the input unit's inside-frame flag and both group sequence counts.
+     - Both of the above, and also clears the input unit's inside-frame flag and both group sequence counts. No abort pair follows, so the DMA must be reset with the block.
 
 After rst_core_n alone, two rules keep the output stream readable:
 
 - The input unit keeps an inside-frame flag, set by a beat without TLAST and cleared by a beat with TLAST, that rst_core_n alone does not clear. If it is set when the reset ends, the input unit accepts and discards beats up to and including the next TLAST, because the frame that the reset cut cannot be completed. If it is clear, the next beat starts a new frame and is kept.
-- If any group was accepted whose trailer had not completed on m_axis, the packer's first output is an abort pair: two TDEST 8 words with the abort bit set, the sequence number of the first unfinished group, and every other field zero. The DMA then drops that frame's partial data. The next group after the abort carries the sequence number that the input unit assigns next.
+- If an accepted group is unfinished (its trailer had not completed on m_axis) or the inside-frame flag is set, the packer's first output is an abort pair: two TDEST 8 words with the abort bit set, the sequence number of the first unfinished group, or the next group's number when none is unfinished, and every other field zero. The DMA then drops that frame's partial data. The next group after the abort carries the sequence number that the input unit assigns next.
 
 Every word in the packer is lost at a core reset, including a whole group whose trailer was already in the FIFO, so one abort pair can stand for several groups. For example, if group 7 is partly taken, group 8 waits complete in the FIFO and no later group has been accepted, the abort pair names group 7 and the next trailer carries 9, which tells the DMA that groups 7 and 8 are lost. The abort pair is loaded straight into output register 0, ahead of the empty FIFO, and its timing at m_axis is given in *Discovery-LCE interface*, Byte stream.
 
@@ -435,7 +435,7 @@ Data flows west to east. The input unit stands at the west edge, the four lanes 
      - south
      - east half
 
-The farthest register is about 420 um of wire from the clock pin. The clock is a designed trunk from the southwest corner on M6 and M7 with a wide rule and LVT buffers, running east along the south band with one branch up each lane channel, and a tree built below the branches. SRAM clock pins hang on the register tree at its early end. clk_cfg is balanced with clk_core.
+The farthest register is about 420 um of wire from the clock pin. The clock is a designed trunk from the southwest corner on M6 and M7 with a wide rule and SLVT buffers, running east along the south band with one branch up each lane channel, and a tree built below the branches. SRAM clock pins hang on the register tree at its early end. clk_cfg is balanced with clk_core.
 
 The power grid has M1 and M2 rails, M5 and M6 straps with macro grids over the SRAMs' M4 pins, M7 straps, and M8 and M9 straps. The supply pins are on M9. Signals use M1 to M7.
 

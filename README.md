@@ -71,7 +71,7 @@ Release 1.0 is commit 8af49e1. It carries the RTL (frozen at 616f361), the flow 
 | Timing models, longest paths (`read_liberty -max`) | lce_ss.lib, lce_ff.lib | views/ |
 | Timing models, shortest clock to output (`read_liberty -min`) | lce_ss_min.lib, lce_ff_min.lib | views/ |
 | Parasitics | lce_ss.spef, lce_tt.spef, lce_ff.spef | no |
-| Constraints by mode | lce_func.sdc, lce_shift.sdc | no |
+| Constraints by mode (lce_func.sdc at the 1.1 GHz grade: clk_core 909 ps, clk_cfg 1,818 ps) | lce_func.sdc, lce_shift.sdc | no |
 
 scripts/check_views.sh (run by `make views`) holds the LEF's pins to the netlist's ports and to their interface's side, and times the block with its SPEF against a one-cell top built from the LEF and the models, every port budgeted at 0 ps with 10 fF on the outputs. The tolerance is 2 ps on every port's setup and hold slack and on the clock tree paths. In run release-1 the largest differences were 0.70 ps of setup and 0.77 ps of hold at SS, and 0.73 and 0.80 ps at FF. The script also rejects a LEF with one pin moved and one left out, and an SS model with one output 20 ps late.
 
