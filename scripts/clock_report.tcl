@@ -3,6 +3,14 @@
 # Run in openroad from the project's root, one session per corner: CORNER (ss, tt or ff), DB (default
 # build/lce/6_final.odb), SPEF (optional, {corner} and {CORNER} stand for the corner's name), SDC
 # (default the functional SDC, which needs LCE_GRADE) and REPORTS (default build/lce/reports).
+#
+# The skew limit of clk_core holds over all of its sinks, the registers and the SRAM clock pins, whose
+# arrivals are listed. A miss fails the check unless signoff/pending (PENDING names another file) lists it
+# under the key clock_insertion_skew:CLOCK:skew or clock_insertion_skew:CLOCK:insertion; the check then
+# ends OPEN, and exits 0, as the signoff command does with its own open items.
+# Bad inputs: PENDING=tests/cases/checks/clock_pending_none must fail on any miss, and
+# PENDING=tests/cases/checks/clock_pending_skew must fail on a missed insertion delay and leave a missed
+# clk_core skew OPEN.
 
 proc fail {message} {
   puts "FAIL: $message"
@@ -102,38 +110,58 @@ proc pin_latency {pin clock} {
   return ""
 }
 
-# Registers by domain
+# Sinks by domain
 # clk_core reaches the registers behind the divider's gate too, so those count for clk_cfg alone.
-# SRAM clock pins are not registers of either domain here.
-proc domain_pins {clock} {
+# The SRAM clock pins are sinks of clk_core.
+proc domain_pins {clock want_macros} {
   set pins {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
     set is_macro [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]
-    if {!$is_macro} {
+    if {$is_macro == $want_macros} {
       lappend pins $pin
     }
   }
   return $pins
 }
 
-set cfg_pins [domain_pins clk_cfg]
+set cfg_pins [domain_pins clk_cfg 0]
 set cfg_names {}
 foreach pin $cfg_pins {
   dict set cfg_names [get_full_name $pin] 1
 }
 set core_pins {}
-foreach pin [domain_pins clk_core] {
+foreach pin [domain_pins clk_core 0] {
   if {![dict exists $cfg_names [get_full_name $pin]]} {
     lappend core_pins $pin
   }
 }
-
-set misses {}
-set rows {}
-foreach clock {clk_core clk_cfg} pins [list $core_pins $cfg_pins] {
-  if {[llength $pins] == 0} {
-    fail "no registers found on $clock"
+set sram_pins [domain_pins clk_core 1]
+set sram_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr sram_count
   }
+}
+if {$sram_count == 0 || [llength $sram_pins] != $sram_count} {
+  fail "[llength $sram_pins] SRAM clock pins found on clk_core for $sram_count SRAMs"
+}
+
+# Pending rows of this check: key clock_insertion_skew:CLOCK:KIND, then the reason
+set pending_path [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+if {![file readable $pending_path]} {
+  fail "cannot read $pending_path"
+}
+set pending_keys {}
+set channel [open $pending_path r]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s*(clock_insertion_skew:\S+)} $line -> key]} {
+    lappend pending_keys $key
+  }
+}
+close $channel
+
+# Arrivals at a list of pins: {values earliest latest}, each end as {latency name}
+proc arrivals {pins clock} {
   set values {}
   set earliest ""
   set latest ""
@@ -150,6 +178,19 @@ foreach clock {clk_core clk_cfg} pins [list $core_pins $cfg_pins] {
       set latest [list $latency [get_full_name $pin]]
     }
   }
+  return [list $values $earliest $latest]
+}
+
+# Rows: clk_core's registers alone (for comparison, no limit), clk_core over all its sinks, clk_cfg
+set misses {}
+set open_items {}
+set rows {}
+foreach {label clock pins judged} [list "clk_core registers" clk_core $core_pins 0 \
+    "clk_core all sinks" clk_core [concat $core_pins $sram_pins] 1 "clk_cfg registers" clk_cfg $cfg_pins 1] {
+  if {[llength $pins] == 0} {
+    fail "no registers found on $clock"
+  }
+  lassign [arrivals $pins $clock] values earliest latest
   set maximum [lindex $latest 0]
   set minimum [lindex $earliest 0]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -157,19 +198,36 @@ foreach clock {clk_core clk_cfg} pins [list $core_pins $cfg_pins] {
   set insertion_limit [dict get $limits $clock insertion]
   set skew_limit [dict get $limits $clock skew]
   set verdict pass
-  if {$maximum > $insertion_limit} {
-    set verdict MISS
-    lappend misses [format "%s insertion %.1f ps over %d ps" $clock $maximum $insertion_limit]
+  set limit_text "$insertion_limit/$skew_limit"
+  if {!$judged} {
+    set verdict -
+    set limit_text -
+  } else {
+    foreach kind {insertion skew} value [list $maximum $skew] limit [list $insertion_limit $skew_limit] {
+      if {$value > $limit} {
+        set text [format "%s %s %.1f ps over %d ps" $clock $kind $value $limit]
+        if {"clock_insertion_skew:$clock:$kind" in $pending_keys} {
+          set verdict OPEN
+          lappend open_items $text
+        } else {
+          set verdict MISS
+          lappend misses $text
+        }
+      }
+    }
   }
-  if {$skew > $skew_limit} {
-    set verdict MISS
-    lappend misses [format "%s skew %.1f ps over %d ps" $clock $skew $skew_limit]
-  }
-  lappend rows [format "%-9s %9d %9.1f %9.1f %9.1f %9.1f %9s %6s" $clock [llength $values] $maximum $mean \
-    $minimum $skew "$insertion_limit/$skew_limit" $verdict]
-  lappend rows [format "          latest   %7.1f ps  %s" {*}$latest]
-  lappend rows [format "          earliest %7.1f ps  %s" {*}$earliest]
+  lappend rows [format "%-18s %6d %9.1f %9.1f %9.1f %9.1f %9s %6s" $label [llength $values] $maximum $mean \
+    $minimum $skew $limit_text $verdict]
+  lappend rows [format "                   latest   %7.1f ps  %s" {*}$latest]
+  lappend rows [format "                   earliest %7.1f ps  %s" {*}$earliest]
 }
+
+# SRAM clock pins of clk_core
+set sram_rows {}
+foreach pin $sram_pins {
+  lappend sram_rows [list [pin_latency $pin clk_core] [get_full_name $pin]]
+}
+set sram_rows [lsort -real -index 0 $sram_rows]
 
 # Table
 set lines {}
@@ -180,16 +238,32 @@ lappend lines "clk_core period: [get_property [get_clocks clk_core] period] ps"
 lappend lines "parasitics: $parasitics"
 lappend lines "latency: latest arrival of the rising edge from the clk_core port, with the SDC's derates"
 lappend lines ""
-lappend lines [format "%-9s %9s %9s %9s %9s %9s %9s %6s" clock registers max_ps mean_ps min_ps skew_ps limit_ps result]
+lappend lines [format "%-18s %6s %9s %9s %9s %9s %9s %6s" sinks count max_ps mean_ps min_ps skew_ps limit_ps result]
 lappend lines {*}$rows
 lappend lines ""
+lappend lines "SRAM clock pins of clk_core, arrival in ps"
+foreach row $sram_rows {
+  lappend lines [format "  %7.1f  %s" {*}$row]
+}
+lappend lines ""
+foreach item $open_items {
+  lappend lines "OPEN: $item (listed in $pending_path)"
+}
 foreach miss $misses {
   lappend lines "MISS: $miss"
 }
-if {[llength $misses] == 0} {
-  lappend lines "PASS: insertion and skew within limits at [string toupper $corner]"
+foreach key $pending_keys {
+  lassign [split $key :] - clock kind
+  if {[lsearch -glob $open_items "$clock $kind *"] < 0} {
+    lappend lines "NOTE: $key is listed in $pending_path but not missed at [string toupper $corner]"
+  }
+}
+if {[llength $misses] > 0} {
+  lappend lines "FAIL: [llength $misses] limits missed at [string toupper $corner] and not listed in $pending_path"
+} elseif {[llength $open_items] > 0} {
+  lappend lines "OPEN: [llength $open_items] limits missed at [string toupper $corner], each listed in $pending_path"
 } else {
-  lappend lines "FAIL: [llength $misses] limits missed at [string toupper $corner]"
+  lappend lines "PASS: insertion and skew within limits at [string toupper $corner]"
 }
 
 file mkdir $reports
