@@ -168,7 +168,7 @@ Clocks
 
 The chip supplies one clock. clk_core enters at its pin on the south edge, 3.5 um from the southwest corner, and drives only the tree's root buffer (BUFx24, SLVT) beside the pin. From there the trunk runs east along the south band on M6 and M7. clk_cfg is made inside the block from clk_core (*Discovery-LCE specification*, Clocks).
 
-We measure the insertion delay with the project's own check (scripts/clock_report.tcl) on the final database, with the functional SDC and sign-off's parasitics of each corner. The insertion delay is the latest arrival of the rising edge at every register, with the SDC's 5% late derate, counted from the edge at the input of the BUFx2 that the SDC puts on the pin (in run release-1, 8.7 ps of the SS figure is that driver). The counts are 12,798 registers on clk_core and 144 on clk_cfg. The SRAM clock pins are fed a few stages early on purpose and are not counted.
+We measure the insertion delay with the project's own check (scripts/clock_report.tcl) on the final database, with the functional SDC and sign-off's parasitics of each corner. The insertion delay is the latest arrival of the rising edge at every register, with the SDC's 5% late derate, counted from the edge at the input of the BUFx2 that the SDC puts on the pin (in run release-1, 8.7 ps of the SS figure is that driver). The counts are 12,798 registers on clk_core and 144 on clk_cfg. The SRAM clock pins are fed two or three stages ahead of the registers on purpose and are not counted in this table; their arrivals follow it.
 
 .. list-table:: Insertion delay and skew in run release-1 (ps)
    :header-rows: 1
@@ -212,6 +212,39 @@ We measure the insertion delay with the project's own check (scripts/clock_repor
      - 11.3
 
 The limits are 350 ps on clk_core and 420 ps on clk_cfg, with 80 ps of skew in each, at every corner. For balancing the chip's tree, the arrival that matters at the ports is sign-off's mean arrival, which the port budgets count from. It lies midway between the early and late arrival and is averaged over the clock's registers. In run release-1 it is 283.4, 227.1 and 196.5 ps for clk_core and 286.9, 220.9 and 184.1 ps for clk_cfg, at SS, TT and FF. The registers on port paths lie within 31.0 ps of it on clk_core (limit 50 ps) and within 7.4 ps on clk_cfg (limit 100 ps), both at SS, their worst corner.
+
+Each SRAM takes its clock from a buffer of its own, fed from its lane's column of the tree or, for the output FIFO, from a tap, two or three stages ahead of the registers around it. That meets the hold of the SRAM inputs (about 50 ps in the SRAMs' views) and gives the read path its long clock-to-output. The chip's timing sees them only through the models' arcs. Counted with the registers, they take clk_core's skew over the 80 ps limit, which stands open in signoff/pending:
+
+.. list-table:: SRAM clock-pin arrivals and clk_core skew over all sinks in run abort-1 (ps)
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - Corner
+     - Lane 0 CDF, buffer
+     - Lane 1 CDF, buffer
+     - Lane 2 CDF, buffer
+     - Lane 3 CDF, buffer; FIFO
+     - Skew: registers / all sinks
+   * - SS
+     - 206.6, 206.7
+     - 219.5, 220.1
+     - 224.8, 225.6
+     - 211.6, 211.5; 230.7
+     - 61.6 / 137.2
+   * - TT
+     - 171.4, 171.5
+     - 183.9, 184.4
+     - 188.1, 188.9
+     - 175.8, 175.8; 190.3
+     - 44.8 / 100.1
+   * - FF
+     - 152.9, 153.1
+     - 165.3, 165.7
+     - 168.9, 169.7
+     - 156.9, 156.8; 168.6
+     - 43.2 / 81.1
+
+In run abort-1 the registers of clk_core arrive at 282.2 to 343.8 ps at SS, 226.7 to 271.5 at TT and 190.8 to 234.0 at FF (runs/abort_1_clock.txt).
 
 Speed grades
 ============

@@ -221,3 +221,13 @@ include SRAM timing rest on their typical-only views and are estimates.
      - 0 (sign-off drc and routing)
      - 12,588
      - grade_1g1.rst, Release run (SIGNOFF FAIL at both grades on rebuilt alone: one cell's mirroring at placement did not repeat)
+   * - abort-1
+     - clean clone, make views, then make signoff on the committed views (both names)
+     - ca93db6 (views 46071c2)
+     - +0.2 (SS, 909 ps); +91.2 (SS, 1,000 ps)
+     - 0.0
+     - +0.9 (FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 12,574
+     - abort_1.rst (SIGNOFF PASS at both grades; clk_core skew over all sinks open in signoff/pending)

@@ -4,37 +4,38 @@ Discovery-LCE is the latent quantizer and range encoder of the camera SoC's lear
 
 ![Routed layout](runs/final.png)
 
-The picture is the routed design of run 1g1-c (macros dark grey, standard cells coloured by unit, decaps and fill left out, pins red); see runs/grade_1g1.rst.
+The picture is the routed design of run abort-1 (macros dark grey, standard cells coloured by unit, decaps and fill left out, pins red); see runs/abort_1.rst.
 
-**Status: release 1.1 candidate, not signed off. Release 1.0 stays the signed-off design.** Run 1g1-c built commit 0cfadbe from a clean clone with an empty build folder and an empty HOME (`make THREADS=12 signoff`, both names with `--record`) and passed every sign-off check but rebuilt, which compared the previous run's committed views; every own check passed. Its views and runs/signoff.csv are committed in b100c42. The release run, run 1g1-d, built b100c42 the same way with `SIGNOFF_FLAGS=--release`: `SIGNOFF FAIL lce: 28 passed; failed: rebuilt` and the same for `lce-1g1`, with every own check passing. Its models differed from run 1g1-c's by up to 3.5 ps, because the placement stage's mirroring pass flipped one cell differently and every later stage followed (runs/grade_1g1.rst, Release run). Release 1.0 (commit 8af49e1, run release-1) is signed off at the 1.0 GHz grade with the release bars. Figures through the SRAMs rest on their typical-only views and are estimates.
+**Status: `SIGNOFF PASS lce` and `SIGNOFF PASS lce-1g1` on run abort-1, with one own check open. Release 1.0 stays the design signed off with the release bars.** Run abort-1 built commit ca93db6 from a clean clone with an empty build folder and an empty HOME (`make THREADS=12 views`). Its four Liberty models were committed in 46071c2, and `make THREADS=12 signoff` on that build then rebuilt nothing and gave `SIGNOFF PASS lce: 28 passed` and `SIGNOFF PASS lce-1g1: 28 passed` (`--record`, runs/signoff.csv in 38e0789; rebuilt 5 of 5). Every own check passed but the clock check, which ends OPEN on clk_core's skew over all of its sinks with the SRAM clock pins counted: 137.2 ps at SS against 80 (signoff/pending). No run with the release bars has been made of this layout. Release 1.0 (commit 8af49e1, run release-1) is signed off at the 1.0 GHz grade with the release bars. Figures through the SRAMs rest on their typical-only views and are estimates.
 
 ## Targets and results
 
-Figures of run 1g1-c at commit 0cfadbe (runs/grade_1g1.rst), both grades timed on the same final database, and of run release-1 at commit 8af49e1 for comparison (runs/release_1.rst). Timing is with 5% OCV and the SDC's uncertainty, on sign-off's extracted parasitics, each corner timed alone. Figures that include the SRAMs rest on their typical-only timing views and are estimates.
+Figures of run abort-1 at commit ca93db6 with the views of 46071c2 (runs/abort_1.rst), both grades timed on the same final database, and of run release-1 at commit 8af49e1 for comparison (runs/release_1.rst). Timing is with 5% OCV and the SDC's uncertainty, on sign-off's extracted parasitics, each corner timed alone. Figures that include the SRAMs rest on their typical-only timing views and are estimates.
 
-| Target | Limit | lce, 1.0 GHz (run 1g1-c) | lce-1g1, 1.1 GHz (run 1g1-c) | Release 1.0 (run release-1) |
+| Target | Limit | lce, 1.0 GHz (run abort-1) | lce-1g1, 1.1 GHz (run abort-1) | Release 1.0 (run release-1) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed; failed rebuilt (previous run's views committed) | SIGNOFF FAIL, 27 passed; failed rebuilt (the same) | SIGNOFF PASS with the release bars, 30 passed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`--record`) | SIGNOFF PASS, 28 passed (`--record`) | SIGNOFF PASS with the release bars, 30 passed |
 | Throughput (bench workload) | at least 1,490 latents per 1,000 cycles | 1,803 | 1,803 (2.0 G latents/s) | 1,809 |
 | Die area (locked goal) | at most 39,300 um2 | 39,237.7 um2 (313.2 x 125.28 um) | the same layout | 39,237.7 um2 |
-| clk_core setup, routed | not negative | +100.6 ps at SS, +177.2 at TT, +214.2 at FF | +9.6 ps at SS, +86.2 at TT, +123.2 at FF | +9.6 ps at SS |
-| Hold, routed | not negative | +14.9 ps at SS, +9.5 at TT, +1.6 at FF, in both modes | the same (hold does not depend on the period) | +1.9 ps at FF |
-| clk_cfg setup, routed | not negative | +206.6 ps at SS (scan_in[0] into a clk_cfg register; AXI4-Lite inputs +344.5), scripts/slack_survey.tcl | +115.6 ps at SS (the same path; AXI4-Lite inputs +162.5) | +216.9 ps at SS |
-| Cells | about 50,000 planned, 100,000 ceiling | 85,186 synthesized; 85,862 routed | the same layout | 84,434 synthesized, 85,903 placed |
-| Utilization | 54% at the floorplan, die held | 54.17% at the floorplan; 58.66% routed (routing stage) | the same layout | 54.15% before taps; 58.58% routed |
+| clk_core setup, routed | not negative | +91.2 ps at SS, +196.4 at TT, +238.8 at FF | +0.2 ps at SS, +105.4 at TT, +147.8 at FF | +9.6 ps at SS |
+| Hold, routed | not negative | +12.5 ps at SS, +5.1 at TT, +0.9 at FF, in both modes | the same (hold does not depend on the period) | +1.9 ps at FF |
+| clk_cfg setup, routed | not negative | +224.4 ps at SS (scan_in[0] into a clk_cfg register; AXI4-Lite inputs +361.6), scripts/slack_survey.tcl | +133.4 ps at SS (the same path; AXI4-Lite inputs +179.6) | +216.9 ps at SS |
+| Cells | about 50,000 planned, 100,000 ceiling | 84,830 synthesized; 85,816 routed | the same layout | 84,434 synthesized, 85,903 placed |
+| Utilization | 54% at the floorplan, die held | 54.04% at the floorplan; 58.63% routed (routing stage) | the same layout | 54.15% before taps; 58.58% routed |
 | Outline | 2.5:1 | 2.500:1 | the same layout | 2.500:1 |
-| SLVT share | at most 28% of cells | 1.84% | the same layout | 1.86% |
-| Routing, DRC | no violation, M2 to M7 | 0 (sign-off routing and drc); 477,430 um | the same layout | 0; 496,194 um |
+| SLVT share | at most 28% of cells | 2.22% | the same layout | 1.86% |
+| Routing, DRC | no violation, M2 to M7 | 0 (sign-off routing and drc); 479,010 um | the same layout | 0; 496,194 um |
 | Bench, coverage, mutants, gatesim, equiv, rtl | pass | pass (bench 15 of 15, rtl 6 of 6) | pass | pass |
-| Insertion delay, skew (clk_core) | 350 ps, 80 ps at SS, TT and FF | SS 335.8 / 59.3, TT 273.6 / 49.9, FF 242.5 / 48.0 ps | the same tree | SS 344.0 / 61.8 ps |
-| Insertion delay, skew (clk_cfg) | 420 ps, 80 ps | SS 321.3 / 27.8, TT 246.4 / 20.0, FF 205.1 / 16.0 ps | the same tree | SS 323.8 / 21.1 ps |
-| Loop-path slack | not negative at SS, TT and FF | coder cycle 1 at least +107.2 ps, cycle 2 +116.8, quantizer loops +107.0 at SS; at least +360.9 at TT and +491.1 at FF | coder cycle 1 at least +16.2 ps, cycle 2 +25.8, quantizer loops +16.0 at SS; at least +269.9 at TT and +400.1 at FF; hold at least +10.2 ps at FF | coder updates at least +9.6 ps at SS |
+| Insertion delay, skew (clk_core, registers) | 350 ps, 80 ps at SS, TT and FF | SS 343.8 / 61.6, TT 271.5 / 44.8, FF 234.0 / 43.2 ps | the same tree | SS 344.0 / 61.8 ps |
+| Skew (clk_core, all sinks: registers and the nine SRAM clock pins) | 80 ps at SS, TT and FF | **open**: SS 137.2, TT 100.1, FF 81.1 ps; the SRAM pins arrive at 206.6 to 230.7 ps at SS (signoff/pending) | the same tree | not measured |
+| Insertion delay, skew (clk_cfg) | 420 ps, 80 ps | SS 329.5 / 21.6, TT 251.7 / 15.7, FF 207.9 / 12.1 ps | the same tree | SS 323.8 / 21.1 ps |
+| Loop-path slack | not negative at SS, TT and FF | coder cycle 1 at least +96.1 ps, cycle 2 +131.0, quantizer loops +121.8 at SS; at least +357.1 at TT and +490.7 at FF | coder cycle 1 at least +5.1 ps, cycle 2 +40.0, quantizer loops +30.8 at SS; at least +266.1 at TT and +399.7 at FF; hold at least +9.9 ps at FF | coder updates at least +9.6 ps at SS |
 | Scan shift, four-state reset | every chain shifts; no control output unknown after reset | pass (16 chains in 1,127 cycles; RTL, synthesized and final netlists) | the same netlist | pass |
 | LVS | clean | pass | pass | pass |
-| Power, IR drop | IR drop at most 2% at the 1.1 GHz workload's power | 78.29 mW (workload at 1.0 GHz, TT); 0.83% VDD, 0.86% VSS | 82.44 mW (workload at 909 ps, TT); 0.90% VDD, 0.93% VSS | 0.85%; 77.35 mW |
-| Hand-off views | committed views equal the rebuilt ones; models within tolerance of the block | models within 2 ps of the block at both grades (scripts/check_views.sh); rebuilt compared run 1g1-b's views | the same views | rebuilt 5 of 5; within 0.80 ps |
+| Power, IR drop | IR drop at most 2% at the 1.1 GHz workload's power | 78.64 mW (workload at 1.0 GHz, TT); 0.83% VDD, 0.85% VSS | 82.82 mW (workload at 909 ps, TT); 0.86% VDD, 0.91% VSS | 0.85%; 77.35 mW |
+| Hand-off views | committed views equal the rebuilt ones; models within tolerance of the block | rebuilt 5 of 5; models within 0.82 ps of the block at both grades (scripts/check_views.sh) | the same views | rebuilt 5 of 5; within 0.80 ps |
 
-The sign-off verdicts, the stage-by-stage slack, the own checks and the port groups of run 1g1-c are in runs/grade_1g1.rst, with the worst path of each mode and corner of both grades in runs/grade_1g1_paths_lce.txt and runs/grade_1g1_paths_lce-1g1.txt and the port groups in runs/grade_1g1_port_slack.txt. Every run is listed in runs/runs.rst.
+The sign-off verdicts, the stage-by-stage slack, the own checks and the port groups of run abort-1 are in runs/abort_1.rst, with the worst path of each mode and corner of both grades in runs/abort_1_paths_lce.txt and runs/abort_1_paths_lce-1g1.txt, the clock check's reports in runs/abort_1_clock.txt and the port groups in runs/abort_1_port_slack.txt. Every run is listed in runs/runs.rst.
 
 ## Release 1.1
 
@@ -48,6 +49,9 @@ Release 1.1 is the same block for a chip whose ISP back end runs clk_core at 1.1
 - The coder's two bypass operand selects are separate registers (commit 0cfadbe). As one 2-bit vector with one next state, Yosys's wreduce folded them into one flop, and sign-off's rtl check then found 472 registers of the freq product's carry-save pairs differing from the RTL (run 1g1-b).
 - Synthesis gives each constant bit its own tie cell, so that each lies by its load; the one shared tie cell's net broke the slew limit at a constant output's port buffer (run 1g1-b).
 - lce-1g1's power run drives the workload bench at 909 ps (signoff/lce_grade-1g1.toml, included by signoff/lce.toml as `signoff/lce_grade$grade.toml`).
+- A core reset alone sends the abort pair when an accepted group is unfinished or the input unit is inside a frame (commit ca93db6). It had sent none when the reset cut a frame whose delivered groups had all left, and a DMA would have joined that frame's data to the next frame's.
+- The placement stage leaves out `optimize_mirroring`, which oriented one cell differently from identical inputs in runs 1g1-c and 1g1-d.
+- The own clock check judges clk_core's skew over its registers and its SRAM clock pins together, and lists the SRAM pins' arrivals.
 - The coder's mutant kills and proofs were drawn again from the new RTL (G4). Release 1.0's figures stay those of commit 8af49e1, and every figure names its run and commit (G5).
 
 ## Release 1.0
@@ -105,7 +109,7 @@ This runs Verilator lint, the unit benches, the reference model's tests, the for
 
 Every stage of the flow optimizes at the 1.1 GHz grade: the make recipes set `LCE_GRADE=-1g1` (`FLOW_GRADE` in the Makefile), which the functional SDC and synthesis read, and a stage's stamp includes it. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco` (threshold swaps one corner a session on the routed database, hold buffers where swaps leave a miss, and a second round of swaps on the buffered database), `make finish` (fill, final database and GDS), `make views` (hand-off views and their check), `make function`, `make vectors`, `make own-checks` (the project's own sign-off scripts on the final database) and `make signoff`. A stage reruns when the content of its inputs or its command changes (flow/stamp.py keeps a hash beside each output), so `build/` can be kept between runs. OpenROAD runs on four threads before routing and twelve from routing on, whatever THREADS is, because results repeat only at a fixed count. tests/cases/bench_faults/run.sh plants five output-path faults in copies of the RTL and sees the bench catch each (about 4 minutes, outside CI).
 
-`make signoff` rebuilds the block to GDS and its views, runs `signoff run signoff/lce.toml` whole for lce and, side by side, with `-D grade=-1g1` for lce-1g1, each with `--record` (runs/signoff.csv), or with `--release` when `SIGNOFF_FLAGS=--release` is given, and then the project's own checks on the final database with sign-off's parasitics, the loop-path slack at both grades. It runs outside CI and exits non-zero while any check misses. From a clean clone with an empty HOME, `make THREADS=6 signoff SIGNOFF_FLAGS=--release` on an empty build folder at commit 8af49e1 ran uninterrupted in 140 minutes, beside another sign-off run on the same machine (run release-1): synthesis to the final database 88 minutes, GDS, extraction and views 12, sign-off 33 and the own checks 6.
+`make signoff` rebuilds the block to GDS and its views, runs `signoff run signoff/lce.toml` whole for lce and, side by side, with `-D grade=-1g1` for lce-1g1, each with `--record` (runs/signoff.csv), or with `--release` when `SIGNOFF_FLAGS=--release` is given, and then the project's own checks on the final database with sign-off's parasitics, the loop-path slack at both grades. It runs outside CI and exits non-zero while any check misses, unless signoff/pending lists the miss. From a clean clone with an empty HOME, `make THREADS=6 signoff SIGNOFF_FLAGS=--release` on an empty build folder at commit 8af49e1 ran uninterrupted in 140 minutes, beside another sign-off run on the same machine (run release-1): synthesis to the final database 88 minutes, GDS, extraction and views 12, sign-off 33 and the own checks 6.
 
 ## RTL freeze
 
@@ -117,13 +121,13 @@ The build needs, on the PATH: the `signoff` command (the project's sign-off), Yo
 
 ## Open items
 
-signoff/pending is empty. Release 1.0 (8af49e1) is the signed-off design until a whole run signs off both grades with the release bars.
+signoff/pending holds one row, of the own clock check. Release 1.0 (8af49e1) is the design signed off with the release bars until a whole run signs off both grades with them.
 
-- Run 1g1-b's misses are closed in run 1g1-c (runs/grade_1g1.rst, Causes of run 1g1-b's misses): rtl (the folded bypass operand select; 13,360 of 13,360 registers proved in run 1g1-c), electrical (one tie cell for each constant bit; no pin over the slew limit) and lce-1g1's power and ir (82.44 mW at 909 ps; 0.90% and 0.93% drop).
-- rebuilt (both names): the flow does not repeat its layout between two clean runs. Runs 1g1-c and 1g1-d built the same synthesized netlist and floorplan byte for byte, but `optimize_mirroring` at the end of the placement stage (flow/place.tcl) oriented one cell differently, and the routed block, the ECO's hold buffers (2 against 3) and the models followed; run 1g1-d's models differ from the committed ones (run 1g1-c's) in 133 to 138 entries, by up to 3.5 ps. The tree stage already leaves that pass out for the same reason. Leaving it out of placement changes the layout, so one run must build and commit the views and a second rebuild them; whether routing and the ECO then repeat exactly is not yet known.
-- The 1.1 GHz grade has little margin: +9.6 ps of setup at SS in sign-off (+5.1 ps in run 1g1-d), the latent stream's input +9.0 ps and m_axis_tready +11.4 ps against their budgets, and the quantizer loops and coder first cycles +16.0 and +16.2 ps (run 1g1-c). A change to the flow or the RTL can take them negative.
-- The ECO's hold-buffer session met DRT-1231 in runs 1g1-a and 1g1-b, on a pin of a net that no buffer touched, and routing that net again converged after about 30 minutes; run 1g1-c's 2 hold buffers routed in 10 minutes without it.
-- Hold inside the block is +1.6 ps at FF in sign-off (run 1g1-c, a clk_cfg to clk_core path in the configuration registers), and the ECO's hold margin is 1.5 ps. Flat timing of a chip has been seen to read hold inside a block 4 to 6 ps worse than the block alone, so the chip's flat timing, not analysed here, may find hold misses inside the block.
+- clk_core's skew over all of its sinks is 137.2 ps at SS, 100.1 at TT and 81.1 at FF against 80 ps (run abort-1). The registers alone read 61.6, 44.8 and 43.2 ps. The clock tree feeds the nine SRAM clock pins two or three stages ahead of the registers around them, which meets the SRAM inputs' hold and gives the read path its time. Meeting 80 ps would take delay buffers on the SRAM inputs in place of that lead: a new tree and hold repair (runs/abort_1.rst, Own checks).
+- Whether the flow repeats its layout between two clean runs without the placement stage's mirroring pass has not been shown. Run abort-1 built its views and signed off on them, which does not test that.
+- The 1.1 GHz grade has almost no margin in run abort-1: +0.2 ps of setup at SS in sign-off, on lane 3's quantizer (pos_q to p_b_q), whose data cells are all SLVT and whose time goes on long wires and on a capture clock 48 ps ahead of the launch clock. The coders' first cycle reads +5.1 ps, m_axis_tready +4.6 ps and the latent stream's input +12.3 ps against their budgets (runs/abort_1_port_slack.txt). Run 1g1-c read +9.6 ps on its packer; run abort-1 differs from it by the abort pair's gate and the placement without mirroring. A change to the flow or the RTL can take these negative.
+- The ECO's hold-buffer session met DRT-1231 in runs 1g1-a and 1g1-b, on a pin of a net that no buffer touched, and routing that net again converged after about 30 minutes; run 1g1-c's 2 hold buffers routed in 10 minutes without it, and run abort-1's 6 in 8 minutes.
+- Hold inside the block is +0.9 ps at FF in sign-off (run abort-1, on the latent stream's input s_axis_tdata[123]), and the ECO's hold margin is 1.5 ps. Flat timing of a chip has been seen to read hold inside a block 4 to 6 ps worse than the block alone, so the chip's flat timing, not analysed here, may find hold misses inside the block.
 - The ready and valid outputs gated by the core reset (s_axis_tready, m_axis_tvalid) keep that gate. A local copy of the synchronizer's last stage fails sign-off's crossing check; in run 1g1-a they read +35.6 and +62.3 ps at SS at 909 ps after routing.
 - The lanes' placement guide was tried (fences on each lane's column) and withdrawn: global placement diverged and legalization failed on 892 cells. Lanes 2 and 3 still sit partly under each other's SRAMs.
 - Figures through the SRAMs rest on their typical-only views and are estimates. The Liberty models hold for a clk_core transition of 10 ps at the port, the AXI4-Lite ports' arcs count from clk_core, and the chip must read the -min models for hold (doc/integration.rst).
