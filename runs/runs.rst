@@ -231,3 +231,13 @@ include SRAM timing rest on their typical-only views and are estimates.
      - 0 (sign-off drc and routing)
      - 12,574
      - abort_1.rst (SIGNOFF PASS at both grades; clk_core skew over all sinks open in signoff/pending)
+   * - abort-1r
+     - clean clone, make signoff with --release (both names), on another machine
+     - aeb431d
+     - +0.3 (SS, 909 ps); +91.3 (SS, 1,000 ps)
+     - 0.0
+     - +1.0 (FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 12,574
+     - abort_1r.rst (SIGNOFF FAIL at both grades on rebuilt and electrical: the layout first differs after detailed routing, and one net is 7 ps over the slew limit at FF)
