@@ -69,8 +69,12 @@ reports, not by the databases. Placement (82,239 cells, 57.23% utilization), the
 732 hold buffers), global routing (-55.7 ps setup at SS at 909 ps, +10.0 ps hold at FF) and the
 routing stage's cell count (85,810, 872 hold buffers) gave the same figures in both runs. Detailed routing did not: -11.9 ps of setup at SS
 and -3.4 ps of hold at FF here, against -10.4 and -3.7. From there the ECO took other paths (46 threshold
-swaps at SS, 14 of them pads, against 29 with 18 pads; 5 hold buffers against 6). Whether the router
-differs between two runs on one machine, or only between the two machines, was not tested.
+swaps at SS, 14 of them pads, against 29 with 18 pads; 5 hold buffers against 6). On this machine the routing stage
+was run a second time at 12 threads from run abort-1r's tree database (``make THREADS=12 route`` in a
+clone at aeb431d whose build held copies of run abort-1r's databases up to the tree, 15:12 to 15:55): its
+global-route and routed databases were byte for byte those of run abort-1r. The router therefore
+repeats on one machine; whether the two layouts part because of the machine, or in an earlier stage whose
+database differed while its figures did not, was not found, since run abort-1's databases are gone.
 
 The clock check ended OPEN at each corner on the listed item, with clk_core's skew over all sinks at
 138.8, 100.9 and 82.1 ps (SS, TT, FF). Die aspect, SLVT share (2.24%), loop-path slack at both grades,

@@ -124,7 +124,7 @@ The build needs, on the PATH: the `signoff` command (the project's sign-off), Yo
 signoff/pending holds one row, of the own clock check. Release 1.0 (8af49e1) is the design signed off with the release bars until a whole run signs off both grades with them.
 
 - clk_core's skew over all of its sinks is 137.2 ps at SS, 100.1 at TT and 81.1 at FF against 80 ps (run abort-1). The registers alone read 61.6, 44.8 and 43.2 ps. The clock tree feeds the nine SRAM clock pins two or three stages ahead of the registers around them, which meets the SRAM inputs' hold and gives the read path its time. Meeting 80 ps would take delay buffers on the SRAM inputs in place of that lead: a new tree and hold repair (runs/abort_1.rst, Own checks).
-- The flow does not repeat its layout between two clean runs. Run abort-1r, a clean build of run abort-1's design with the release bars on another machine, matched run abort-1's figures through placement, the tree and global routing, and differed from detailed routing on; whether the router also differs between two runs on one machine was not tested. Its models then differ from the committed ones (sign-off's rebuilt check fails), so the signed-off layout is run abort-1's and rests on its one build (runs/abort_1r.rst).
+- The flow does not repeat its layout between two clean runs. Run abort-1r, a clean build of run abort-1's design with the release bars on another machine, matched run abort-1's figures through placement, the tree and global routing, and differed from detailed routing on. Run again on the same machine from run abort-1r's tree database, the routing stage gave byte-identical databases, so the router repeats on one machine; whether the layouts part because of the machine or in an earlier stage whose figures matched was not found. Its models then differ from the committed ones (sign-off's rebuilt check fails), so the signed-off layout is run abort-1's and rests on its one build (runs/abort_1r.rst).
 - The ECO stage mends slew only in its SS sessions (flow/eco.tcl), and nothing in the flow checks slew at FF. In run abort-1r, 14 pins of one net of 86 loads, driven by a BUFx10 that placement inserted, read 0.327 ns at FF against 0.32 (0.311 ns at SS and TT), and sign-off's electrical check failed at both grades. Run abort-1's layout passes; the flow is not mended here.
 - The 1.1 GHz grade has almost no margin in run abort-1: +0.2 ps of setup at SS in sign-off, on lane 3's quantizer (pos_q to p_b_q), whose data cells are all SLVT and whose time goes on long wires and on a capture clock 48 ps ahead of the launch clock. The coders' first cycle reads +5.1 ps, m_axis_tready +4.6 ps and the latent stream's input +12.3 ps against their budgets (runs/abort_1_port_slack.txt). Run 1g1-c read +9.6 ps on its packer; run abort-1 differs from it by the abort pair's gate and the placement without mirroring. A change to the flow or the RTL can take these negative.
 - The ECO's hold-buffer session met DRT-1231 in runs 1g1-a and 1g1-b, on a pin of a net that no buffer touched, and routing that net again converged after about 30 minutes; run 1g1-c's 2 hold buffers routed in 10 minutes without it, and run abort-1's 6 in 8 minutes.
