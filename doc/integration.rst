@@ -495,7 +495,7 @@ The DMA tells the eight substreams and the trailers apart by m_axis_tdest. The f
 - A group ends with two words on TDEST 8, the second with m_axis_tlast. The trailer is the last two TDEST 8 words that end at a TLAST. The DMA must discard any earlier TDEST 8 word since the previous TLAST, which can only be the first word of a trailer cut by a core reset.
 - The trailer gives each substream's byte count before padding (12 bits each), so a substream has ceil(count / 8) words in the group.
 - Words of one substream leave in order. Words of different substreams of a group may interleave in any order, and no word of a group leaves before the previous group's second trailer word.
-- Group sequence numbers count up by one per group and wrap at 2^16. A trailer with the abort bit set (an abort pair) follows a core reset alone that finds an accepted group unfinished or the input unit inside a frame. Its sequence number is that of the first unfinished group, or the next number when none is unfinished, and every other field is zero. The DMA then drops the partial data of that frame. The next group carries the next number that the input unit assigns, so a gap in the numbers is legal right after an abort pair and nowhere else.
+- Group sequence numbers count up by one per group and wrap at 2^16. A trailer with the abort bit set (an abort pair) follows a core reset alone that finds an accepted group unfinished, the input unit inside a frame or an abort pair due and not yet taken. Its sequence number is that of the first unfinished group, or the next number when none is unfinished, and every other field is zero. The DMA then drops the partial data of that frame. The next group carries the next number that the input unit assigns, so a gap in the numbers is legal right after an abort pair and nowhere else.
 - At a core reset m_axis_tvalid can fall without a transfer, from the second clk_core edge after rst_core_n falls. This is the block's one exception to the AXI4-Stream rules, and a protocol checker on the link to the DMA must allow it.
 
 Resets

@@ -311,7 +311,7 @@ Where requests meet
    * - A table access while rst_core_n is held
      - Carried out, OKAY (a core reset clears BUSY from the third clk_core edge after the pin falls).
    * - rst_core_n while a word is offered
-     - The word is withdrawn and every other word in the block is lost. An abort pair is sent first if an accepted group is unfinished or the inside-frame flag is set. It names the first unfinished group, or the next number when none is unfinished.
+     - The word is withdrawn and every other word in the block is lost. An abort pair is sent first if an accepted group is unfinished, the inside-frame flag is set or a pair is due and not yet taken. It names the first unfinished group, or the next number when none is unfinished.
 
 Scan
 ====

@@ -378,7 +378,7 @@ Both reset pins are active low and asynchronous to clk_core. Each goes through a
 After rst_core_n alone, two rules keep the output stream readable:
 
 - The input unit keeps an inside-frame flag, set by a beat without TLAST and cleared by a beat with TLAST, that rst_core_n alone does not clear. If it is set when the reset ends, the input unit accepts and discards beats up to and including the next TLAST, because the frame that the reset cut cannot be completed. If it is clear, the next beat starts a new frame and is kept.
-- If an accepted group is unfinished (its trailer had not completed on m_axis) or the inside-frame flag is set, the packer's first output is an abort pair: two TDEST 8 words with the abort bit set, the sequence number of the first unfinished group, or the next group's number when none is unfinished, and every other field zero. The DMA then drops that frame's partial data. The next group after the abort carries the sequence number that the input unit assigns next.
+- If an accepted group is unfinished (its trailer had not completed on m_axis) or the inside-frame flag is set, the packer's first output is an abort pair: two TDEST 8 words with the abort bit set, the sequence number of the first unfinished group, or the next group's number when none is unfinished, and every other field zero. A pair that is due stays due through a later core reset alone. The DMA then drops that frame's partial data. The next group after the abort carries the sequence number that the input unit assigns next.
 
 Every word in the packer is lost at a core reset, including a whole group whose trailer was already in the FIFO, so one abort pair can stand for several groups. For example, if group 7 is partly taken, group 8 waits complete in the FIFO and no later group has been accepted, the abort pair names group 7 and the next trailer carries 9, which tells the DMA that groups 7 and 8 are lost. The abort pair is loaded straight into output register 0, ahead of the empty FIFO, and its timing at m_axis is given in *Discovery-LCE interface*, Byte stream.
 

@@ -311,15 +311,16 @@ module lce_byte_packer (
   assign abort_word = abort_loaded_q[0] ? {2'b00, seq_done_q, 1'b1, 45'd0} : 64'd0;
 
   // The sequence count and the frame flag are sampled in every reset cycle, because the input unit keeps them
-  // across a core reset and holds them still only while the reset is asserted. The pair names the first
-  // unfinished group, which is the next group's number when none is unfinished.
+  // across a core reset and holds them still only while the reset is asserted. A pair that is due stays due
+  // through a later core reset alone. The pair names the first unfinished group, which is the next group's
+  // number when none is unfinished.
   always_ff @(posedge clk_core) begin
     if (rst_all) begin
       abort_pending <= 1'b0;
       seq_resume_q <= seq_next;
       abort_loaded_q <= 2'd0;
     end else if (rst_core) begin
-      abort_pending <= (seq_next != seq_done_q) | in_frame;
+      abort_pending <= abort_pending | (seq_next != seq_done_q) | in_frame;
       seq_resume_q <= seq_next;
       abort_loaded_q <= 2'd0;
     end else begin

@@ -1952,6 +1952,32 @@ module lce_tb;
       if (exact_done - done_before != 3) error("frame after the core reset not coded");
     end
 
+    // the same with m_axis_tready low, and a second core reset after the rest of the frame was dropped and before
+    // the abort pair was taken: the pair is still owed
+    begin
+      int aborts_before;
+      int done_before;
+      aborts_before = aborts_seen;
+      done_before = exact_done;
+      feed(frame_first[0], frame_first[0] + 256);
+      while (exact_done == done_before) step();
+      step(20);
+      snk_stall = 1'b1;
+      pulse_reset(1'b1, 1'b0, 5);
+      src_limit = frame_end[0];
+      expect_s_axis_reopen();
+      while (src_pos < src_limit || src_offer) step();
+      step(10);
+      if (discard || in_frame || aborts_seen != aborts_before) fatal("bench: the cut frame was not dropped with the abort pair held");
+      pulse_reset(1'b1, 1'b0, 5);
+      step(10);
+      snk_stall = 1'b0;
+      src_limit = frame_end[1];
+      wait_drained();
+      if (aborts_seen != aborts_before + 1) error("no abort pair after a second core reset that came before the pair owed for a cut frame was taken");
+      if (exact_done - done_before != 3) error("frame after the core resets not coded");
+    end
+
     // the scenarios must have met what they were written for
     $display("core resets %0d, words withdrawn %0d, trailers cut %0d, beats discarded %0d, abort pairs timed %0d",
              core_resets_seen, withdrawals, trailers_cut, beats_discarded, abort_offers_timed);

@@ -262,11 +262,12 @@ module lce_byte_packer_tb;
   endtask
 
   // A core reset drops every group in flight. The sink then expects an abort pair if a group was opened
-  // whose trailer had not been taken, or if the input unit is inside a frame; both resets together give none.
+  // whose trailer had not been taken, if the input unit is inside a frame, or if a pair was already due and
+  // not yet taken; both resets together give none.
   task automatic core_reset(int length);
     rst_core <= 1'b1;
     @(posedge clk_core);
-    expect_abort = !rst_all && ((seq_done != next_group) || in_frame);
+    expect_abort = !rst_all && (expect_abort || (seq_done != next_group) || in_frame);
     seq_resume = next_group;
     abort_words = 0;
     repeat (length - 1) @(posedge clk_core);
@@ -401,6 +402,20 @@ module lce_byte_packer_tb;
     in_frame <= 1'b0;
     run_groups(1, 20000);
 
+    // The same with m_axis_tready held low, the frame flag cleared after the reset and a second core reset
+    // before the pair is taken: the pair stays due and is sent once.
+    hold_ready = 1;
+    in_frame <= 1'b1;
+    @(posedge clk_core);
+    core_reset(2);
+    repeat (5) @(posedge clk_core);
+    in_frame <= 1'b0;
+    repeat (10) @(posedge clk_core);
+    core_reset(3);
+    repeat (10) @(posedge clk_core);
+    hold_ready = 0;
+    run_groups(1, 20000);
+
     // both resets clear the sequence counts
     groups_wanted = next_group + 1;
     repeat (100) @(posedge clk_core);
@@ -413,8 +428,8 @@ module lce_byte_packer_tb;
     run_groups(2, 40000);
 
     $display("words %0d, trailers %0d, abort pairs %0d", sink_words, trailers_seen, aborts_seen);
-    if (aborts_seen != 4) begin
-      $display("ERROR: four abort pairs expected");
+    if (aborts_seen != 5) begin
+      $display("ERROR: five abort pairs expected");
       errors++;
     end
     if (errors == 0) begin
