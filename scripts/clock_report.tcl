@@ -6,7 +6,7 @@
 #
 # The skew limit of clk_core holds over all of its sinks, the registers and the SRAM clock pins, whose
 # arrivals are listed. A miss fails the check unless signoff/pending (PENDING names another file) lists it
-# under the key clock_insertion_skew:CLOCK:skew or clock_insertion_skew:CLOCK:insertion; the check then
+# under the key clock_skew_CLOCK or clock_insertion_CLOCK (own checks' keys have no colon); the check then
 # ends OPEN, and exits 0, as the signoff command does with its own open items.
 # Bad inputs: PENDING=tests/cases/checks/clock_pending_none must fail on any miss, and
 # PENDING=tests/cases/checks/clock_pending_skew must fail on a missed insertion delay and leave a missed
@@ -146,7 +146,7 @@ if {$sram_count == 0 || [llength $sram_pins] != $sram_count} {
   fail "[llength $sram_pins] SRAM clock pins found on clk_core for $sram_count SRAMs"
 }
 
-# Pending rows of this check: key clock_insertion_skew:CLOCK:KIND, then the reason
+# Pending rows of this check: key clock_KIND_CLOCK, then the reason
 set pending_path [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
 if {![file readable $pending_path]} {
   fail "cannot read $pending_path"
@@ -154,8 +154,8 @@ if {![file readable $pending_path]} {
 set pending_keys {}
 set channel [open $pending_path r]
 foreach line [split [read $channel] "\n"] {
-  if {[regexp {^\s*(clock_insertion_skew:\S+)} $line -> key]} {
-    lappend pending_keys $key
+  if {[regexp {^\s*clock_(skew|insertion)_([A-Za-z0-9_]+)(\s|$)} $line -> kind clock]} {
+    lappend pending_keys "clock_${kind}_$clock"
   }
 }
 close $channel
@@ -206,7 +206,7 @@ foreach {label clock pins judged} [list "clk_core registers" clk_core $core_pins
     foreach kind {insertion skew} value [list $maximum $skew] limit [list $insertion_limit $skew_limit] {
       if {$value > $limit} {
         set text [format "%s %s %.1f ps over %d ps" $clock $kind $value $limit]
-        if {"clock_insertion_skew:$clock:$kind" in $pending_keys} {
+        if {"clock_${kind}_$clock" in $pending_keys} {
           set verdict OPEN
           lappend open_items $text
         } else {
@@ -253,7 +253,7 @@ foreach miss $misses {
   lappend lines "MISS: $miss"
 }
 foreach key $pending_keys {
-  lassign [split $key :] - clock kind
+  regexp {^clock_(skew|insertion)_(.+)$} $key -> kind clock
   if {[lsearch -glob $open_items "$clock $kind *"] < 0} {
     lappend lines "NOTE: $key is listed in $pending_path but not missed at [string toupper $corner]"
   }
