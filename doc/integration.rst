@@ -215,7 +215,7 @@ The limits are 350 ps on clk_core and 420 ps on clk_cfg, with 80 ps of skew in e
 
 Each SRAM takes its clock from a buffer of its own, fed from its lane's column of the tree or, for the output FIFO, from a tap, two or three stages ahead of the registers around it. That meets the hold of the SRAM inputs (about 50 ps in the SRAMs' views) and gives the read path its long clock-to-output. The chip's timing sees them only through the models' arcs. Counted with the registers, they take clk_core's skew over the 80 ps limit, which stands open in signoff/pending:
 
-.. list-table:: SRAM clock-pin arrivals and clk_core skew over all sinks in run abort-1 (ps)
+.. list-table:: SRAM clock-pin arrivals and clk_core skew over all sinks in run abort-2 (ps)
    :header-rows: 1
    :widths: 10 18 18 18 18 18
 
@@ -226,25 +226,25 @@ Each SRAM takes its clock from a buffer of its own, fed from its lane's column o
      - Lane 3 CDF, buffer; FIFO
      - Skew: registers / all sinks
    * - SS
-     - 206.6, 206.7
-     - 219.5, 220.1
-     - 224.8, 225.6
-     - 211.6, 211.5; 230.7
-     - 61.6 / 137.2
+     - 194.4, 194.6
+     - 203.3, 203.9
+     - 223.2, 223.6
+     - 210.9, 211.1; 230.1
+     - 71.2 / 148.5
    * - TT
-     - 171.4, 171.5
-     - 183.9, 184.4
-     - 188.1, 188.9
-     - 175.8, 175.8; 190.3
-     - 44.8 / 100.1
+     - 159.3, 159.4
+     - 168.2, 168.8
+     - 186.5, 186.9
+     - 175.5, 175.7; 189.4
+     - 46.4 / 107.9
    * - FF
-     - 152.9, 153.1
-     - 165.3, 165.7
-     - 168.9, 169.7
-     - 156.9, 156.8; 168.6
-     - 43.2 / 81.1
+     - 140.6, 140.8
+     - 149.7, 150.2
+     - 167.3, 167.7
+     - 156.8, 157.0; 167.6
+     - 36.6 / 85.5
 
-In run abort-1 the registers of clk_core arrive at 282.2 to 343.8 ps at SS, 226.7 to 271.5 at TT and 190.8 to 234.0 at FF (runs/abort_1_clock.txt).
+In run abort-2 the registers of clk_core arrive at 271.7 to 342.9 ps at SS, 220.7 to 267.1 at TT and 189.6 to 226.1 at FF (runs/abort_2_clock.txt).
 
 Speed grades
 ============

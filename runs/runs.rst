@@ -241,3 +241,13 @@ include SRAM timing rest on their typical-only views and are estimates.
      - 0 (sign-off drc and routing)
      - 12,574
      - abort_1r.rst (SIGNOFF FAIL at both grades on rebuilt and electrical: the layout first differs after detailed routing, and one net is 7 ps over the slew limit at FF)
+   * - abort-2
+     - clean clone, make views, then make signoff on the committed views (both names)
+     - d94eea6 (views b9fb72e)
+     - +7.2 (SS, 909 ps); +98.2 (SS, 1,000 ps)
+     - 0.0
+     - +0.1 (FF, shift mode)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 12,547
+     - abort_2.rst (SIGNOFF PASS at both grades; clk_core skew over all sinks open in signoff/pending)

@@ -4,38 +4,38 @@ Discovery-LCE is the latent quantizer and range encoder of the camera SoC's lear
 
 ![Routed layout](runs/final.png)
 
-The picture is the routed design of run abort-1 (macros dark grey, standard cells coloured by unit, decaps and fill left out, pins red); see runs/abort_1.rst.
+The picture is the routed design of run abort-2 (macros dark grey, standard cells coloured by unit, decaps and fill left out, pins red); see runs/abort_2.rst.
 
-**Status: `SIGNOFF PASS lce` and `SIGNOFF PASS lce-1g1` on run abort-1, with one own check open. Release 1.0 stays the design signed off with the release bars.** Run abort-1 built commit ca93db6 from a clean clone with an empty build folder and an empty HOME (`make THREADS=12 views`). Its four Liberty models were committed in 46071c2, and `make THREADS=12 signoff` on that build then rebuilt nothing and gave `SIGNOFF PASS lce: 28 passed` and `SIGNOFF PASS lce-1g1: 28 passed` (`--record`, runs/signoff.csv in 38e0789; rebuilt 5 of 5). Every own check passed but the clock check, which ends OPEN on clk_core's skew over all of its sinks with the SRAM clock pins counted: 137.2 ps at SS against 80 (signoff/pending). A second clean build of the same design with the release bars, on another machine (run abort-1r, commit aeb431d), did not repeat this layout: it first differs after detailed routing, and it ends `SIGNOFF FAIL` at both grades on rebuilt (its models differ from the committed ones) and electrical (one net 7 ps over the slew limit at FF), with every own check as in run abort-1 (runs/abort_1r.rst). A clean `make signoff` therefore does not at present reproduce the signed-off layout. Release 1.0 (commit 8af49e1, run release-1) is signed off at the 1.0 GHz grade with the release bars. Figures through the SRAMs rest on their typical-only views and are estimates.
+**Status: `SIGNOFF PASS lce` and `SIGNOFF PASS lce-1g1` on run abort-2, with one own check open. Release 1.0 stays the design signed off with the release bars.** Run abort-2 built commit d94eea6 from a clean clone with an empty build folder and an empty HOME (`make THREADS=12 views`). Its four Liberty models were committed in b9fb72e, and `make THREADS=12 signoff` on that build then rebuilt nothing and gave `SIGNOFF PASS lce: 28 passed` and `SIGNOFF PASS lce-1g1: 28 passed` (`--record`, runs/signoff.csv; rebuilt 5 of 5). Every own check passed but the clock check, which ends OPEN on clk_core's skew over all of its sinks with the SRAM clock pins counted: 148.5 ps at SS against 80 (signoff/pending). The worst hold in sign-off is +0.1 ps, in shift mode at FF on the input rst_cfg_n. The signed-off layout rests on that one build: a second clean build of an earlier design on another machine (run abort-1r) did not repeat its layout from detailed routing on (runs/abort_1r.rst), and run abort-2 was not built twice. Release 1.0 (commit 8af49e1, run release-1) is signed off at the 1.0 GHz grade with the release bars. Figures through the SRAMs rest on their typical-only views and are estimates.
 
 ## Targets and results
 
-Figures of run abort-1 at commit ca93db6 with the views of 46071c2 (runs/abort_1.rst), both grades timed on the same final database, and of run release-1 at commit 8af49e1 for comparison (runs/release_1.rst). Timing is with 5% OCV and the SDC's uncertainty, on sign-off's extracted parasitics, each corner timed alone. Figures that include the SRAMs rest on their typical-only timing views and are estimates.
+Figures of run abort-2 at commit d94eea6 with the views of b9fb72e (runs/abort_2.rst), both grades timed on the same final database, and of run release-1 at commit 8af49e1 for comparison (runs/release_1.rst). Timing is with 5% OCV and the SDC's uncertainty, on sign-off's extracted parasitics, each corner timed alone. Figures that include the SRAMs rest on their typical-only timing views and are estimates.
 
-| Target | Limit | lce, 1.0 GHz (run abort-1) | lce-1g1, 1.1 GHz (run abort-1) | Release 1.0 (run release-1) |
+| Target | Limit | lce, 1.0 GHz (run abort-2) | lce-1g1, 1.1 GHz (run abort-2) | Release 1.0 (run release-1) |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`--record`) | SIGNOFF PASS, 28 passed (`--record`) | SIGNOFF PASS with the release bars, 30 passed |
 | Throughput (bench workload) | at least 1,490 latents per 1,000 cycles | 1,803 | 1,803 (2.0 G latents/s) | 1,809 |
 | Die area (locked goal) | at most 39,300 um2 | 39,237.7 um2 (313.2 x 125.28 um) | the same layout | 39,237.7 um2 |
-| clk_core setup, routed | not negative | +91.2 ps at SS, +196.4 at TT, +238.8 at FF | +0.2 ps at SS, +105.4 at TT, +147.8 at FF | +9.6 ps at SS |
-| Hold, routed | not negative | +12.5 ps at SS, +5.1 at TT, +0.9 at FF, in both modes | the same (hold does not depend on the period) | +1.9 ps at FF |
-| clk_cfg setup, routed | not negative | +224.4 ps at SS (scan_in[0] into a clk_cfg register; AXI4-Lite inputs +361.6), scripts/slack_survey.tcl | +133.4 ps at SS (the same path; AXI4-Lite inputs +179.6) | +216.9 ps at SS |
-| Cells | about 50,000 planned, 100,000 ceiling | 84,830 synthesized; 85,816 routed | the same layout | 84,434 synthesized, 85,903 placed |
-| Utilization | 54% at the floorplan, die held | 54.04% at the floorplan; 58.63% routed (routing stage) | the same layout | 54.15% before taps; 58.58% routed |
+| clk_core setup, routed | not negative | +98.2 ps at SS, +181.0 at TT, +214.7 at FF | +7.2 ps at SS, +90.0 at TT, +123.7 at FF | +9.6 ps at SS |
+| Hold, routed | not negative | functional mode +12.5 ps at SS, +6.8 at TT, +4.0 at FF; shift mode +11.4, +4.9 and +0.1 | the same (hold does not depend on the period) | +1.9 ps at FF |
+| clk_cfg setup, routed | not negative | +237.0 ps at SS (scan_in[0] into a clk_cfg register; AXI4-Lite inputs +379.6), scripts/slack_survey.tcl | +146.0 ps at SS (the same path; AXI4-Lite inputs +197.6) | +216.9 ps at SS |
+| Cells | about 50,000 planned, 100,000 ceiling | 84,973 synthesized; 85,868 routed | the same layout | 84,434 synthesized, 85,903 placed |
+| Utilization | 54% at the floorplan, die held | 54.02% at the floorplan; 58.56% routed (routing stage) | the same layout | 54.15% before taps; 58.58% routed |
 | Outline | 2.5:1 | 2.500:1 | the same layout | 2.500:1 |
-| SLVT share | at most 28% of cells | 2.22% | the same layout | 1.86% |
-| Routing, DRC | no violation, M2 to M7 | 0 (sign-off routing and drc); 479,010 um | the same layout | 0; 496,194 um |
+| SLVT share | at most 28% of cells | 2.00% | the same layout | 1.86% |
+| Routing, DRC | no violation, M2 to M7 | 0 (sign-off routing and drc); 475,793 um | the same layout | 0; 496,194 um |
 | Bench, coverage, mutants, gatesim, equiv, rtl | pass | pass (bench 15 of 15, rtl 6 of 6) | pass | pass |
-| Insertion delay, skew (clk_core, registers) | 350 ps, 80 ps at SS, TT and FF | SS 343.8 / 61.6, TT 271.5 / 44.8, FF 234.0 / 43.2 ps | the same tree | SS 344.0 / 61.8 ps |
-| Skew (clk_core, all sinks: registers and the nine SRAM clock pins) | 80 ps at SS, TT and FF | **open**: SS 137.2, TT 100.1, FF 81.1 ps; the SRAM pins arrive at 206.6 to 230.7 ps at SS (signoff/pending) | the same tree | not measured |
-| Insertion delay, skew (clk_cfg) | 420 ps, 80 ps | SS 329.5 / 21.6, TT 251.7 / 15.7, FF 207.9 / 12.1 ps | the same tree | SS 323.8 / 21.1 ps |
-| Loop-path slack | not negative at SS, TT and FF | coder cycle 1 at least +96.1 ps, cycle 2 +131.0, quantizer loops +121.8 at SS; at least +357.1 at TT and +490.7 at FF | coder cycle 1 at least +5.1 ps, cycle 2 +40.0, quantizer loops +30.8 at SS; at least +266.1 at TT and +399.7 at FF; hold at least +9.9 ps at FF | coder updates at least +9.6 ps at SS |
+| Insertion delay, skew (clk_core, registers) | 350 ps, 80 ps at SS, TT and FF | SS 342.9 / 71.2, TT 267.1 / 46.4, FF 226.1 / 36.6 ps | the same tree | SS 344.0 / 61.8 ps |
+| Skew (clk_core, all sinks: registers and the nine SRAM clock pins) | 80 ps at SS, TT and FF | **open**: SS 148.5, TT 107.9, FF 85.5 ps; the SRAM pins arrive at 194.4 to 230.1 ps at SS (signoff/pending) | the same tree | not measured |
+| Insertion delay, skew (clk_cfg) | 420 ps, 80 ps | SS 305.7 / 14.1, TT 235.7 / 11.4, FF 197.2 / 10.3 ps | the same tree | SS 323.8 / 21.1 ps |
+| Loop-path slack | not negative at SS, TT and FF | coder cycle 1 at least +98.2 ps, cycle 2 +108.6, quantizer loops +120.2 at SS; at least +336.7 at TT and +464.7 at FF | coder cycle 1 at least +7.2 ps, cycle 2 +17.6, quantizer loops +29.2 at SS; at least +245.7 at TT and +373.7 at FF; hold at least +12.6 ps at FF | coder updates at least +9.6 ps at SS |
 | Scan shift, four-state reset | every chain shifts; no control output unknown after reset | pass (16 chains in 1,127 cycles; RTL, synthesized and final netlists) | the same netlist | pass |
 | LVS | clean | pass | pass | pass |
-| Power, IR drop | IR drop at most 2% at the 1.1 GHz workload's power | 78.64 mW (workload at 1.0 GHz, TT); 0.83% VDD, 0.85% VSS | 82.82 mW (workload at 909 ps, TT); 0.86% VDD, 0.91% VSS | 0.85%; 77.35 mW |
-| Hand-off views | committed views equal the rebuilt ones; models within tolerance of the block | rebuilt 5 of 5; models within 0.82 ps of the block at both grades (scripts/check_views.sh) | the same views | rebuilt 5 of 5; within 0.80 ps |
+| Power, IR drop | IR drop at most 2% at the 1.1 GHz workload's power | 78.48 mW (workload at 1.0 GHz, TT); 0.82% VDD, 0.85% VSS | 82.65 mW (workload at 909 ps, TT); 0.86% VDD, 0.90% VSS | 0.85%; 77.35 mW |
+| Hand-off views | committed views equal the rebuilt ones; models within tolerance of the block | rebuilt 5 of 5; models within 0.79 ps of the block at both grades (scripts/check_views.sh) | the same views | rebuilt 5 of 5; within 0.80 ps |
 
-The sign-off verdicts, the stage-by-stage slack, the own checks and the port groups of run abort-1 are in runs/abort_1.rst, with the worst path of each mode and corner of both grades in runs/abort_1_paths_lce.txt and runs/abort_1_paths_lce-1g1.txt, the clock check's reports in runs/abort_1_clock.txt and the port groups in runs/abort_1_port_slack.txt. Every run is listed in runs/runs.rst.
+The sign-off verdicts, the stage-by-stage slack, the own checks and the port groups of run abort-2 are in runs/abort_2.rst, with the worst path of each mode and corner of both grades in runs/abort_2_paths_lce.txt and runs/abort_2_paths_lce-1g1.txt, the clock check's reports in runs/abort_2_clock.txt and the port groups in runs/abort_2_port_slack.txt. Every run is listed in runs/runs.rst.
 
 ## Release 1.1
 
@@ -49,7 +49,7 @@ Release 1.1 is the same block for a chip whose ISP back end runs clk_core at 1.1
 - The coder's two bypass operand selects are separate registers (commit 0cfadbe). As one 2-bit vector with one next state, Yosys's wreduce folded them into one flop, and sign-off's rtl check then found 472 registers of the freq product's carry-save pairs differing from the RTL (run 1g1-b).
 - Synthesis gives each constant bit its own tie cell, so that each lies by its load; the one shared tie cell's net broke the slew limit at a constant output's port buffer (run 1g1-b).
 - lce-1g1's power run drives the workload bench at 909 ps (signoff/lce_grade-1g1.toml, included by signoff/lce.toml as `signoff/lce_grade$grade.toml`).
-- A core reset alone sends the abort pair when an accepted group is unfinished or the input unit is inside a frame (commit ca93db6). It had sent none when the reset cut a frame whose delivered groups had all left, and a DMA would have joined that frame's data to the next frame's.
+- A core reset alone sends the abort pair when an accepted group is unfinished, the input unit is inside a frame or a pair is due and not yet taken (commits ca93db6 and d94eea6). Without the last two, a DMA would have joined the data of a frame cut after its delivered groups had all left to the next frame's.
 - The placement stage leaves out `optimize_mirroring`, which oriented one cell differently from identical inputs in runs 1g1-c and 1g1-d.
 - The own clock check judges clk_core's skew over its registers and its SRAM clock pins together, and lists the SRAM pins' arrivals.
 - The coder's mutant kills and proofs were drawn again from the new RTL (G4). Release 1.0's figures stay those of commit 8af49e1, and every figure names its run and commit (G5).
@@ -123,12 +123,12 @@ The build needs, on the PATH: the `signoff` command (the project's sign-off), Yo
 
 signoff/pending holds one row, of the own clock check. Release 1.0 (8af49e1) is the design signed off with the release bars until a whole run signs off both grades with them.
 
-- clk_core's skew over all of its sinks is 137.2 ps at SS, 100.1 at TT and 81.1 at FF against 80 ps (run abort-1). The registers alone read 61.6, 44.8 and 43.2 ps. The clock tree feeds the nine SRAM clock pins two or three stages ahead of the registers around them, which meets the SRAM inputs' hold and gives the read path its time. Meeting 80 ps would take delay buffers on the SRAM inputs in place of that lead: a new tree and hold repair (runs/abort_1.rst, Own checks).
-- The flow does not repeat its layout between two clean runs. Run abort-1r, a clean build of run abort-1's design with the release bars on another machine, matched run abort-1's figures through placement, the tree and global routing, and differed from detailed routing on. Run again on the same machine from run abort-1r's tree database, the routing stage gave byte-identical databases, so the router repeats on one machine; whether the layouts part because of the machine or in an earlier stage whose figures matched was not found. Its models then differ from the committed ones (sign-off's rebuilt check fails), so the signed-off layout is run abort-1's and rests on its one build (runs/abort_1r.rst).
-- The ECO stage mends slew only in its SS sessions (flow/eco.tcl), and nothing in the flow checks slew at FF. In run abort-1r, 14 pins of one net of 86 loads, driven by a BUFx10 that placement inserted, read 0.327 ns at FF against 0.32 (0.311 ns at SS and TT), and sign-off's electrical check failed at both grades. Run abort-1's layout passes; the flow is not mended here.
-- The 1.1 GHz grade has almost no margin in run abort-1: +0.2 ps of setup at SS in sign-off, on lane 3's quantizer (pos_q to p_b_q), whose data cells are all SLVT and whose time goes on long wires and on a capture clock 48 ps ahead of the launch clock. The coders' first cycle reads +5.1 ps, m_axis_tready +4.6 ps and the latent stream's input +12.3 ps against their budgets (runs/abort_1_port_slack.txt). Run 1g1-c read +9.6 ps on its packer; run abort-1 differs from it by the abort pair's gate and the placement without mirroring. A change to the flow or the RTL can take these negative.
-- The ECO's hold-buffer session met DRT-1231 in runs 1g1-a and 1g1-b, on a pin of a net that no buffer touched, and routing that net again converged after about 30 minutes; run 1g1-c's 2 hold buffers routed in 10 minutes without it, and run abort-1's 6 in 8 minutes.
-- Hold inside the block is +0.9 ps at FF in sign-off (run abort-1, on the latent stream's input s_axis_tdata[123]), and the ECO's hold margin is 1.5 ps. Flat timing of a chip has been seen to read hold inside a block 4 to 6 ps worse than the block alone, so the chip's flat timing, not analysed here, may find hold misses inside the block.
+- clk_core's skew over all of its sinks is 148.5 ps at SS, 107.9 at TT and 85.5 at FF against 80 ps (run abort-2). The registers alone read 71.2, 46.4 and 36.6 ps. The clock tree feeds the nine SRAM clock pins two or three stages ahead of the registers around them, which meets the SRAM inputs' hold and gives the read path its time. Meeting 80 ps would take delay buffers on the SRAM inputs in place of that lead: a new tree and hold repair (runs/abort_1.rst, Own checks; runs/abort_2.rst).
+- The flow has not repeated its layout between two clean runs. Run abort-1r, a clean build of run abort-1's design with the release bars on another machine, matched run abort-1's figures through placement, the tree and global routing, and differed from detailed routing on. Run again on the same machine from run abort-1r's tree database, the routing stage gave byte-identical databases, so the router repeats on one machine; whether the layouts part because of the machine or in an earlier stage whose figures matched was not found (runs/abort_1r.rst). Run abort-2, the signed-off layout, was built once.
+- The ECO stage mends slew only in its SS sessions (flow/eco.tcl), and nothing in the flow checks slew at FF. In run abort-1r, 14 pins of one net of 86 loads, driven by a BUFx10 that placement inserted, read 0.327 ns at FF against 0.32 (0.311 ns at SS and TT), and sign-off's electrical check failed at both grades. In run abort-2 the worst slew is 0.3117 ns at FF; the flow is not mended here.
+- The 1.1 GHz grade has little margin in run abort-2: +7.2 ps of setup at SS in sign-off, on lane 2's first coder (bypass_value_q to low_sum_q, the coder's first cycle). The byte stream's outputs read +14.7 ps, m_axis_tready +28.7 ps and the latent stream's input +44.9 ps against their budgets (runs/abort_2_port_slack.txt). Run abort-1 read +0.2 ps on lane 3's quantizer. A change to the flow or the RTL can take these negative.
+- The ECO's hold-buffer session met DRT-1231 in runs 1g1-a and 1g1-b, on a pin of a net that no buffer touched, and routing that net again converged after about 30 minutes; run 1g1-c's 2 hold buffers routed in 10 minutes without it, and run abort-1's 6 in 8 minutes. Run abort-2 needed no hold buffer.
+- Hold inside the block is +0.1 ps at FF in sign-off (run abort-2, shift mode, the input rst_cfg_n to the first stage of its synchronizer; +4.0 ps in functional mode, on the latent stream's input s_axis_tdata[18]). The ECO read that path at +1.6 ps, over its hold margin of 1.5 ps: its input delay, counted from a register's clock arrival, lands 1.5 ps later in the ECO's timing than in sign-off's. Flat timing of a chip has been seen to read hold inside a block 4 to 6 ps worse than the block alone, so the chip's flat timing, not analysed here, may find hold misses inside the block.
 - The ready and valid outputs gated by the core reset (s_axis_tready, m_axis_tvalid) keep that gate. A local copy of the synchronizer's last stage fails sign-off's crossing check; in run 1g1-a they read +35.6 and +62.3 ps at SS at 909 ps after routing.
 - The lanes' placement guide was tried (fences on each lane's column) and withdrawn: global placement diverged and legalization failed on 892 cells. Lanes 2 and 3 still sit partly under each other's SRAMs.
 - Figures through the SRAMs rest on their typical-only views and are estimates. The Liberty models hold for a clk_core transition of 10 ps at the port, the AXI4-Lite ports' arcs count from clk_core, and the chip must read the -min models for hold (doc/integration.rst).
