@@ -2,8 +2,8 @@
 // Each assembler collects eight bytes of its substream into a word, and a round-robin arbiter moves full words
 // (and, after a group's eight flushes, its two trailer words) through a two-word staging queue into the FIFO.
 // The SRAM serves one access a cycle. Reads for m_axis win unless the staging is full, and two output registers
-// keep m_axis fed. After a core reset alone that finds an accepted group unfinished or the input unit inside a
-// frame, an abort pair is sent ahead of everything else.
+// keep m_axis fed. After a core reset alone that finds an accepted group unfinished, the input unit inside a
+// frame or an abort pair due and not yet taken, an abort pair is sent ahead of everything else.
 module lce_byte_packer (
   input  logic             clk_core,
   input  logic             rst_core,
