@@ -251,3 +251,13 @@ include SRAM timing rest on their typical-only views and are estimates.
      - 0 (sign-off drc and routing)
      - 12,547
      - abort_2.rst (SIGNOFF PASS at both grades; clk_core skew over all sinks open in signoff/pending)
+   * - abort-2r
+     - clean clone, make signoff with --release (both names), on the machine of run abort-2
+     - 1abaa05
+     - +7.9 (SS, 909 ps); +98.9 (SS, 1,000 ps)
+     - 0.0
+     - +3.9 (FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 12,547
+     - abort_2r.rst (SIGNOFF FAIL at both grades on rebuilt alone: the tree stage numbered its new buffers differently, and detailed routing then differed)

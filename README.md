@@ -6,7 +6,7 @@ Discovery-LCE is the latent quantizer and range encoder of the camera SoC's lear
 
 The picture is the routed design of run abort-2 (macros dark grey, standard cells coloured by unit, decaps and fill left out, pins red); see runs/abort_2.rst.
 
-**Status: `SIGNOFF PASS lce` and `SIGNOFF PASS lce-1g1` on run abort-2, with one own check open. Release 1.0 stays the design signed off with the release bars.** Run abort-2 built commit d94eea6 from a clean clone with an empty build folder and an empty HOME (`make THREADS=12 views`). Its four Liberty models were committed in b9fb72e, and `make THREADS=12 signoff` on that build then rebuilt nothing and gave `SIGNOFF PASS lce: 28 passed` and `SIGNOFF PASS lce-1g1: 28 passed` (`--record`, runs/signoff.csv; rebuilt 5 of 5). Every own check passed but the clock check, which ends OPEN on clk_core's skew over all of its sinks with the SRAM clock pins counted: 148.5 ps at SS against 80 (signoff/pending). The worst hold in sign-off is +0.1 ps, in shift mode at FF on the input rst_cfg_n. The signed-off layout rests on that one build: a second clean build of an earlier design on another machine (run abort-1r) did not repeat its layout from detailed routing on (runs/abort_1r.rst), and run abort-2 was not built twice. Release 1.0 (commit 8af49e1, run release-1) is signed off at the 1.0 GHz grade with the release bars. Figures through the SRAMs rest on their typical-only views and are estimates.
+**Status: `SIGNOFF PASS lce` and `SIGNOFF PASS lce-1g1` on run abort-2, with one own check open. Release 1.0 stays the design signed off with the release bars.** Run abort-2 built commit d94eea6 from a clean clone with an empty build folder and an empty HOME (`make THREADS=12 views`). Its four Liberty models were committed in b9fb72e, and `make THREADS=12 signoff` on that build then rebuilt nothing and gave `SIGNOFF PASS lce: 28 passed` and `SIGNOFF PASS lce-1g1: 28 passed` (`--record`, runs/signoff.csv; rebuilt 5 of 5). Every own check passed but the clock check, which ends OPEN on clk_core's skew over all of its sinks with the SRAM clock pins counted: 148.5 ps at SS against 80 (signoff/pending). The worst hold in sign-off is +0.1 ps, in shift mode at FF on the input rst_cfg_n. The signed-off layout rests on that one build: a second clean build of the same design on the same machine with the release bars (run abort-2r, commit 1abaa05) did not repeat it and ended `SIGNOFF FAIL` at both grades on rebuilt alone (its models differ from the committed ones), with 28 checks passed, the record check with the release bars among them, and every own check as in run abort-2 (runs/abort_2r.rst). A clean `make signoff` therefore does not at present reproduce the signed-off layout. Release 1.0 (commit 8af49e1, run release-1) is signed off at the 1.0 GHz grade with the release bars. Figures through the SRAMs rest on their typical-only views and are estimates.
 
 ## Targets and results
 
@@ -124,7 +124,7 @@ The build needs, on the PATH: the `signoff` command (the project's sign-off), Yo
 signoff/pending holds one row, of the own clock check. Release 1.0 (8af49e1) is the design signed off with the release bars until a whole run signs off both grades with them.
 
 - clk_core's skew over all of its sinks is 148.5 ps at SS, 107.9 at TT and 85.5 at FF against 80 ps (run abort-2). The registers alone read 71.2, 46.4 and 36.6 ps. The clock tree feeds the nine SRAM clock pins two or three stages ahead of the registers around them, which meets the SRAM inputs' hold and gives the read path its time. Meeting 80 ps would take delay buffers on the SRAM inputs in place of that lead: a new tree and hold repair (runs/abort_1.rst, Own checks; runs/abort_2.rst).
-- The flow has not repeated its layout between two clean runs. Run abort-1r, a clean build of run abort-1's design with the release bars on another machine, matched run abort-1's figures through placement, the tree and global routing, and differed from detailed routing on. Run again on the same machine from run abort-1r's tree database, the routing stage gave byte-identical databases, so the router repeats on one machine; whether the layouts part because of the machine or in an earlier stage whose figures matched was not found (runs/abort_1r.rst). Run abort-2, the signed-off layout, was built once.
+- The flow does not repeat its layout between two clean runs, on one machine as on two. Run abort-2r, a clean build of run abort-2's design on the same machine, had the same synthesized netlist, floorplan and placement byte for byte; the tree stage's database differed, though its DEF was identical: the buffers that the stage's repair_design puts on long scan-in nets got other object ids. Detailed routing then differed, and so did the models (sign-off's rebuilt check fails). The router repeats from a byte-identical database (runs/abort_1r.rst). Why the ids come back in another order was not found (runs/abort_2r.rst). The signed-off layout is run abort-2's and rests on its one build.
 - The ECO stage mends slew only in its SS sessions (flow/eco.tcl), and nothing in the flow checks slew at FF. In run abort-1r, 14 pins of one net of 86 loads, driven by a BUFx10 that placement inserted, read 0.327 ns at FF against 0.32 (0.311 ns at SS and TT), and sign-off's electrical check failed at both grades. In run abort-2 the worst slew is 0.3117 ns at FF; the flow is not mended here.
 - The 1.1 GHz grade has little margin in run abort-2: +7.2 ps of setup at SS in sign-off, on lane 2's first coder (bypass_value_q to low_sum_q, the coder's first cycle). The byte stream's outputs read +14.7 ps, m_axis_tready +28.7 ps and the latent stream's input +44.9 ps against their budgets (runs/abort_2_port_slack.txt). Run abort-1 read +0.2 ps on lane 3's quantizer. A change to the flow or the RTL can take these negative.
 - The ECO's hold-buffer session met DRT-1231 in runs 1g1-a and 1g1-b, on a pin of a net that no buffer touched, and routing that net again converged after about 30 minutes; run 1g1-c's 2 hold buffers routed in 10 minutes without it, and run abort-1's 6 in 8 minutes. Run abort-2 needed no hold buffer.
